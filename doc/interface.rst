@@ -72,18 +72,18 @@ while valid is high and ready low. Outputs come straight from flip-flops.
      - in
      - static
      - Scan shift enable, low in functional mode
-   * - ``scan_in[72:0]``
+   * - ``scan_in[106:0]``
      - in
      - ``clk``, ``ts_clk``
      - Chain inputs
-   * - ``scan_out[72:0]``
+   * - ``scan_out[106:0]``
      - out
      - ``clk``, ``ts_clk``
      - Chain outputs
 
-Chain ``8 * b + c`` (0 to 63) is chain ``c`` of ``u_bank<b>``, carried
-unchanged. Chains 64 to 71 hold the top's ``clk`` flip-flops, and chain 72 the
-``ts_clk`` flip-flops. In the RTL the scan outputs are tied low; the chains are
+Chain ``12 * b + c`` (0 to 95) is chain ``c`` of ``u_bank<b>``, carried
+unchanged. Chains 96 to 105 hold the top's ``clk`` flip-flops, and chain 106
+the ``ts_clk`` flip-flops. In the RTL the scan outputs are tied low; the chains are
 stitched after placement.
 
 Record formats
@@ -263,7 +263,7 @@ Export beats
    * - 180
      - merged: the table held more than one interval (interval end only)
    * - 179
-     - ID unknown: no interval end has reached the core since ``rst_n``
+     - ID unknown: the beat's table was opened before the first interval end after ``rst_n``
    * - 178:176
      - bank
    * - 175:144
@@ -491,18 +491,17 @@ partitions, and each partition takes the lanes whose bank field equals its
    * - ``scan_en``
      - in
      - Scan shift enable
-   * - ``scan_in[7:0]``
+   * - ``scan_in[11:0]``
      - in
      - Chain inputs
-   * - ``scan_out[7:0]``
+   * - ``scan_out[11:0]``
      - out
      - Chain outputs
 
 Lanes are issued in level order, so lane ``i`` carries the level ``i`` key of a
 record. A query or register read uses lane 0 only. The input queue takes up
-to four lane entries and one mark in a cycle, lanes first in lane order and the
-mark last. The crossbar never sends more entries to a bank than it holds
-credits for.
+to four lane entries, or one mark, in a cycle. The crossbar never sends more
+entries to a bank than it holds credits for.
 
 A bank starts with no ``upd_credit`` owed. After its reset it clears both
 table copies and then sends eight credit pulses in eight consecutive cycles.
@@ -581,21 +580,24 @@ Resets
 time-sync side stays up. Counting from the first rising edge of ``clk`` at
 which ``rst_n`` is low (edge 1):
 
-* ``rec_ready`` and ``exp_valid`` are low after edge 2. Transfers at edges 1
-  and 2 complete normally and are then lost with the rest of the core state.
-* The core logic is in reset from edge 3. No transfer completes at edge 3 or
+* ``rec_ready`` and ``exp_valid`` are low after edge 3. Transfers at edges 1
+  to 3 complete normally and are then lost with the rest of the core state.
+* The core logic is in reset from edge 4. No transfer completes at edge 4 or
   later until the table clear ends.
 * After ``rst_n`` rises, the banks clear their tables in 256 cycles and return
   their credits. ``rec_ready`` rises once every bank has returned all eight.
   A record presented in the first cycle with ``rec_ready`` high is taken.
 * Until the first interval end after the reset, beats carry the ID unknown
   flag. The first table's drain and interval-end beat carry it too.
-* An interval end whose handshake was under way is delivered after the reset,
-  and closes the table opened by the reset.
+* An interval end whose request is still up when the tables are clear is
+  delivered after the reset, and closes the table opened by the reset. An end
+  that the core had acknowledged before the reset is lost with the core state.
 
 ``ts_rst_n`` alone returns the time-sync side to idle and leaves the core
 running. Counting ``ts_clk`` edges from the first at which ``ts_rst_n`` is low
 (edge 1), a tick at edge 1 or 2 may or may not be delivered, ticks from edge 3
 until the second edge at which ``ts_rst_n`` is high again are lost, and a tick
-at any later edge is delivered. No interval end reaches the core that no tick
-started, and an end that the core had already seen is delivered with its ID.
+at any later edge is delivered. An end whose request the core has not seen
+by edge 3 may be lost, and ticks merged but not yet sent to the core are lost
+and not counted. No interval end reaches the core that no tick started, and an
+end that the core had already seen is delivered with its ID.

@@ -110,8 +110,8 @@ package fae_pkg;
   localparam logic [3:0] BANK_QUERIES     = 4'd5;
 
   // SCAN
-  localparam int BANK_CHAINS = 8;
-  localparam int TOP_CHAINS  = 8;
+  localparam int BANK_CHAINS = 12;
+  localparam int TOP_CHAINS  = 10;
   localparam int SCAN_W      = BANKS * BANK_CHAINS + TOP_CHAINS + 1;
 
 endpackage

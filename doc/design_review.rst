@@ -1,0 +1,204 @@
+Design review
+=============
+
+The plan was checked by working concrete cases through it, and every fault
+that could be shown is listed below with its fix and the run that covers it.
+Rows DR-1 to DR-14 come from the first review of the plan and rows R2-1 to
+R2-5 from the second, and every row stays open until its run passes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 32 8 32 16 6
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - DR-1
+     - Two new keys of one empty set are dequeued one cycle apart. The second
+       lookup sees way 0 as free because the first key's choice is still in
+       the result register, and overwrites it. The last free CAM entry races
+       the same way.
+     - serious
+     - Every access in flight carries its set and way or CAM entry from the
+       allocation decision to the write, later lookups treat them as taken,
+       and the CAM free mask changes at the decision.
+     - ``+test=alloc`` (two new keys of one set one and two cycles apart),
+       bank pipeline model (``make model``)
+     - open
+   * - DR-2
+     - Set and CAM full, two updates of a new key one cycle apart. The first
+       spills, the second forwards its result and spills the sum, so the
+       first update is exported twice.
+     - serious
+     - A spilled access is never a forwarding source, a follower without a
+       read spills its own counts, and every update reserves an export slot
+       at dequeue.
+     - ``+test=spill`` (repeated updates of a key that spills), bank
+       pipeline model
+     - open
+   * - DR-3
+     - ``rst_n`` falls before edge k, but the distributed reset reaches the
+       port registers at edge k+2, so ``rec_ready`` is still high at edge k+1
+       and a record is accepted and then cleared.
+     - serious
+     - The first fix (ports forced low by the synchronizer's asynchronous
+       output under ``set_max_delay``) is replaced by R2-2. The ports are now
+       closed from ``clk``-driven flops after a synchronized assertion, low
+       after edge 2, and no asynchronous path reaches a port.
+     - ``+test=reset_core`` (no transfer at any edge from edge 3 with
+       ``rst_n`` low, access in the first cycle after the reset)
+     - open
+   * - DR-4
+     - Ticks two ``ts_clk`` cycles apart, or under long export backpressure,
+       find an end already pending and are lost. A bank with an empty table
+       sends its bank-done for the next table while another bank still
+       exports, and that table's interval-end beat is never sent.
+     - serious
+     - A tick that finds an end pending is merged, counted and flagged, the ID
+       is held while the request is up, and the merger takes nothing from a
+       bank after its bank-done until the interval-end beat has gone out.
+     - ``+test=intervals`` (back-to-back ticks), ``+test=backpressure``
+       (ticks under long backpressure), credit and mark model
+     - open
+   * - DR-5
+     - Spine registers balanced to the partition clock pins run about 200 ps
+       ahead of the partition registers. That is twice the skew limit and
+       puts hold buffers on about 1,800 lane endpoints.
+     - serious
+     - The spine's registers are balanced to the partition registers, using
+       the latency in the partition's timing model.
+     - insertion delay and skew script on flat timing
+     - open
+   * - DR-6
+     - SRAM hold (about five buffers on each of 4 x 138 inputs, 200 um2) and
+       scan shift (120 um2) take 8.5% of the partition's cell area.
+     - serious
+     - The SRAM clock pins are on their own branch about 50 ps ahead of the
+       bank's registers.
+     - hold-buffer area script on every routed run
+     - open
+   * - DR-7
+     - A core sized for 53% at synthesis routes at 55 to 58%, because cell
+       area grows 8 to 24% by routing.
+     - serious
+     - Utilization is measured on the routed database, the first outline
+       allows 16% growth (150 x 126 um), and the outline is fixed from the
+       first routed partition.
+     - utilization script (placed partition in CI, routed at sign-off)
+     - open
+   * - DR-8
+     - A 40 um spine gives about 1,100 usable east-west tracks against about
+       900 signals before cells, clock trunk and grid.
+     - serious
+     - 150 x 126 um partitions allow a 60 um spine in a 648 x 324 um top
+       (about 1,600 usable tracks), and the lanes share one copy of the
+       counts.
+     - top global-route overflow and congestion picture in ``runs/``
+     - open
+   * - DR-9
+     - Eight reading accesses back to back leave no way port free for writes
+       and overflow the 4-entry write buffer.
+     - minor
+     - A reading access is dequeued only while free buffer entries exceed the
+       writes in flight, and the key parity picks between two free ways.
+     - ``+test=alloc`` (burst of new keys into one bank, write-buffer
+       assertion)
+     - open
+   * - DR-10
+     - At 0.8 records per cycle the export stream takes spills of only about
+       30% of updates, and a drain can take every export slot from the
+       accesses.
+     - minor
+     - The uniform workload fills at most a quarter of the table, and the
+       drain uses only the slots beyond the 4 kept for accesses.
+     - ``+test=workload`` (spill count), ``+test=intervals`` (drain under
+       load)
+     - open
+   * - DR-11
+     - A seed added to a linear hash moves no collision, so two keys that
+       collide under one seed collide under every seed.
+     - minor
+     - The seed rotates the key before the XOR matrix.
+     - ``+test=config`` (two keys that collide under one seed and not under
+       another)
+     - open
+   * - DR-12
+     - With RVT clock buffers the top trunk alone takes about 350 ps, more
+       than the top's share of the insertion delay.
+     - minor
+     - LVT clock buffers, a double-width rule on the M6 and M7 trunk, and a
+       split of 330 ps top, 230 ps partition and 40 ps spare.
+     - insertion delay and skew script on flat timing
+     - open
+   * - DR-13
+     - A query right after an interval mark reads the new table, while the
+       record ahead of it went to the old one.
+     - minor
+     - A query reads the table accumulating when it reaches its bank, and the
+       earlier updates are reported by the closing table's drain.
+     - ``+test=query`` (query right after a mark)
+     - open
+   * - DR-14
+     - After ``rst_n`` alone the interval ID of the current table is unknown.
+     - minor
+     - Until the first interval end after a core reset, beats carry the ID
+       unknown flag.
+     - ``+test=reset_core``
+     - open
+   * - R2-1
+     - An update of a new key follows a query of that key by one cycle. It
+       matches the query in flight, skips its read and forwards from the
+       query, which allocated nothing, so the update has no entry to be
+       written to. A query right behind a spilled update reports the
+       spilled counts as if they were in the table.
+     - serious
+     - Queries are left out of the in-flight match and are never a forwarding
+       source. A query right behind a spilled update of its key returns a
+       miss.
+     - ``+test=query`` (update right behind a query of its key),
+       ``+test=spill`` (query behind a spilled update), bank pipeline model
+     - open
+   * - R2-2
+     - ``rst_n`` falls just before an edge. The asynchronous clear closes
+       ``rec_ready`` at any point of the cycle, so it can reach the source
+       inside its setup window, and the source and the engine disagree
+       whether a beat transferred at that edge.
+     - serious
+     - A plain two-flop synchronizer with synchronous assertion. ``rec_ready``
+       and ``exp_valid`` are gated by its second stage and low after edge 2,
+       the core reset follows at edge 3, and no ``set_max_delay`` is needed.
+     - ``+test=reset_core`` (edges 1 to 3 of the reset in mid-traffic)
+     - open
+   * - R2-3
+     - After ``rst_n`` alone the first table's drain carries the closing
+       mark's ID as if its start were known, and it is unclear whether
+       ``ts_interval_id`` names the interval ended or opened.
+     - minor
+     - ``ts_interval_id`` is the ID of the interval the tick opens. Each table
+       copy keeps its ID and unknown flag, and the first table after
+       ``rst_n`` is ID 0 with the flag set through its drain and interval-end
+       beat.
+     - ``+test=reset_core``, ``+test=intervals``
+     - open
+   * - R2-4
+     - Under sustained spills every export slot freed is reserved at once by
+       the next access, so the drain never gets a slot and the interval-end
+       beat never goes out.
+     - serious
+     - Accesses hold at most 7 of the 8 slots and the drain at most 4, so the
+       drain always has one.
+     - ``+test=spill`` (interval end under sustained spills), bank pipeline
+       model
+     - open
+   * - R2-5
+     - A tick merges into a pending end. If the merged flag went with the next
+       interval-end beat sent, it would mark a table that held one interval.
+     - minor
+     - The flag travels with the next mark inserted, is stored with the table
+       that mark closes, and is reported only in that table's bank-done and
+       interval-end beats.
+     - ``+test=intervals`` (three ticks closer than a drain)
+     - open

@@ -1,0 +1,855 @@
+Geretsried-FAE specification
+============================
+
+Geretsried-FAE is the flow aggregation engine of the telemetry collector chip.
+It takes flow records from a 256-bit valid/ready stream, adds each record's
+packet and byte counts into four aggregates held in eight hashed banks, and at
+every interval end exports the closing interval's aggregates on a 256-bit
+export stream. The chip places the engine twice, once per pair of 400G ports.
+
+We build it in ASAP7 for 1.0 GHz at SS (0.63 V, 100 C) as a top level,
+``fae_top``, that holds eight placements (``u_bank0`` to ``u_bank7``) of one
+hardened partition, ``fae_bank``. Each partition holds four
+``fakeram_256x128`` SRAMs behind the ``fae_sram_256x128`` wrapper, 32 in all.
+The overflow CAM depth ``CAM_DEPTH`` is 12 (8 to 14 accepted). It moves area
+and the spill rate of a full table, not throughput.
+
+What is seen at the ports, the bit layouts, the registers and the outcome
+wherever requests meet are fixed in the interface specification. This note
+gives the design behind them.
+
+Targets
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Base revision
+     - ECO revision
+   * - Core clock ``clk``
+     - 1.0 GHz at SS (0.63 V, 100 C)
+     - same
+   * - Time-sync clock ``ts_clk``
+     - 156.25 MHz (6.4 ns), asynchronous to ``clk``
+     - same
+   * - Scan shift (mode ``shift``)
+     - both clocks at 100 MHz, ``scan_en`` high
+     - same
+   * - Setup uncertainty
+     - 30 ps
+     - 30 ps
+   * - Hold uncertainty, SS and FF
+     - 6 ps
+     - 10 ps
+   * - Max transition, data
+     - 120 ps
+     - 90 ps
+   * - Max transition, clock
+     - 80 ps
+     - 80 ps
+   * - Insertion delay, skew
+     - at most 600 ps through the hierarchy, skew 100 ps
+     - frozen
+   * - SLVT share
+     - at most 28% of cells per level
+     - same
+   * - Hold buffers
+     - under 8% of cell area per level
+     - same
+   * - Routing layers
+     - partition M1 to M6, top M1 to M7, M8 and M9 power
+     - frozen
+   * - Static IR drop
+     - 2% per rail in all
+     - same
+   * - Throughput
+     - 0.8 records per cycle on uniform keys, 1.0 on a repeated record
+     - same
+   * - Commit latency
+     - a record's last update is written at most 13 cycles after acceptance
+     - same
+
+The ECO works on the routed databases with SRAM placement, outlines, pins and
+the clock tree frozen, and touches at most 4% of instances per level.
+
+Units
+-----
+
+The top's logic lies in a spine between the two rows of partitions, in data
+flow order from west to east:
+
+* Ingress. ``rec_ready`` is registered and backed by a 2-entry skid buffer.
+  The type is decoded here, configuration writes and reads execute in stream
+  order, and records of an unknown type or with a zero packet count are
+  dropped and counted. Interval marks are inserted here between two records.
+* Key builder. Four 48-bit keys per record, one per level, from the active
+  prefix lengths.
+* Hashers. Four in parallel. Each maps ``{level, key}`` to a bank and a set
+  with the active seed. The seed rotates the key before the XOR matrix, so it
+  changes which keys collide (see the interface specification, section Hash).
+* Steering crossbar, at the centre of the spine. One credit counter per bank
+  (0 to 8). It issues an item only when every target bank holds enough
+  credits, and drives four update lanes into all eight partitions.
+* Time-sync interface. It captures ``ts_tick`` and ``ts_interval_id`` in the
+  ``ts_clk`` domain and hands each interval end to the core by a four-phase
+  handshake.
+* Export merger. One merge stage per partition column, chained west to east,
+  ending in the registered export port at the east end.
+* Reset synchronizers, configuration and status registers.
+
+The partition ``fae_bank`` contains:
+
+* Input queue. 8 entries, up to four lane entries and one mark written per
+  cycle, one dequeue per cycle, one ``upd_credit`` pulse per dequeue.
+* Lookup. Reads both ways of the accumulating copy at the set, unless the key
+  is already in flight or in the write buffer. Compares against the ways, the
+  CAM, the write buffer and the accesses in flight feed a registered hit
+  select.
+* Update. Forwarding mux, saturating add of the counts and the result
+  register. This is the bank loop, one cycle long.
+* Write-back and write buffer. 4 entries holding SRAM writes until the way's
+  port is free.
+* Overflow CAM. ``CAM_DEPTH`` entries per table copy, in flops, each entry
+  behind its own ``fae_clock_gate``.
+* Drain engine. Walks the retired copy, exports every live entry and clears
+  it.
+* Export queue. 8 slots, sent on ``bex_*`` under export credits.
+* Status counters (``BANK_UPDATES`` to ``BANK_QUERIES``), read by register
+  read accesses.
+
+Pipeline
+--------
+
+Cycle numbers count from the cycle in which a record is accepted on ``rec_*``.
+Without contention:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Step
+     - Place
+   * - 0
+     - record accepted
+     - ingress, west end of the spine
+   * - 1
+     - type decode, drops, configuration access, mark insertion
+     - ingress
+   * - 2
+     - key build
+     - spine
+   * - 3
+     - hash
+     - spine
+   * - 4
+     - credit check and issue on the update lanes
+     - crossbar, centre of the spine
+   * - 5
+     - lanes registered at the partition pins, ``bank_id`` match
+     - partition, south edge
+   * - 6 (D)
+     - dequeue, window compare, SRAM read issued
+     - partition
+   * - 7 (S)
+     - SRAM data, way, CAM and write-buffer compares, allocation, hit select
+       registered
+     - partition
+   * - 8 (X)
+     - forwarding mux, saturating add, result registered
+     - partition
+   * - 9 (W)
+     - result written to the write buffer or CAM entry, or sent to the export
+       queue
+     - partition
+
+A result counts as written when it is in the result register, because every
+later access to that aggregate sees it from there. One key is written at cycle
+8. Four keys of one record in one bank enter the queue together and are served
+in level order, so the last is written at cycle 11. That leaves two cycles
+under the limit of 13 for registers on long wires, which may be added only
+within that allowance.
+
+A mark takes a pipeline slot of its own at cycle 1 and needs a credit in every
+bank at cycle 4. Staged configuration (``SRC_PREFIX``, ``DST_PREFIX``,
+``HASH_SEED``) becomes active when a mark passes the key builder, so records
+behind the mark use the new settings and records ahead of it the old ones. One
+table therefore uses one hash.
+
+A register read of a bank register (``0x1000 + 16 * b + i``) is sent to bank
+``b`` on lane 0 with ``upd_op`` 2 and the register index in ``upd_key[3:0]``,
+so it is ordered with that bank's updates. A read of a top register is answered
+by the top as a type 4 beat that enters the merger at stage 0.
+
+Bank pipeline
+-------------
+
+D (cycle 6)
+~~~~~~~~~~~
+
+An entry leaves the input queue only when all of these hold:
+
+* An export slot can be reserved. Every update, query and register read
+  reserves one here, so nothing stalls after dequeue.
+* For an access that will read the SRAMs, the free write-buffer entries
+  exceed the SRAM writes already in flight.
+* For a mark, the pipeline is empty.
+
+The dequeued key is compared with the accesses in S, X and W and with the
+write-buffer entries of the accumulating copy. On a match the SRAM read is
+skipped and the value is forwarded later. Otherwise both ways of the
+accumulating copy are read at the set. Queries are left out of this match.
+A query writes nothing and is never a forwarding source, so an update behind a
+query of the same key reads and looks up the table itself.
+
+S (cycle 7)
+~~~~~~~~~~~
+
+SRAM data arrives 218 ps after the SRAM clock. The way compares use key and
+level of both ways, with write-buffer contents overriding stale SRAM data of
+the same set and way. The CAM, write-buffer and in-flight compares run in
+parallel. The registered hit select names one source:
+
+* the result register (previous access, same key),
+* the second-previous result (``w2``),
+* write-buffer entry ``j`` or CAM entry ``j``,
+* way 0 or way 1 data,
+* a new allocation (way 0, way 1 or CAM entry ``j``),
+* spill.
+
+The allocation is decided here. A way is free when its packet count is zero
+after the write-buffer override and no allocation of the same set in X, W or
+``w2`` has taken it. Every access in flight carries its set and its way or CAM
+entry from this decision to its write, so the next miss of that set sees the
+way as taken. When both ways are free the parity of the 48 key bits picks one,
+so new keys spread their writes over both ports. With no free way a free CAM
+entry is taken, and the CAM free mask changes at the decision, not at the
+write. With neither, the update is spilled. Nothing is evicted within an
+interval.
+
+X (cycle 8)
+~~~~~~~~~~~
+
+The forwarding mux picks the operand, the 30-bit packet count and 48-bit byte
+count are added with saturation, and the result register is loaded. The result
+feeds back into the mux for the next access of the same key, so repeated
+updates of one aggregate go at one per cycle. The loop closes at 1.0 ns with
+30 ps setup uncertainty and 5% derate. The mux select is registered at S to
+keep the loop narrow.
+
+W (cycle 9)
+~~~~~~~~~~~
+
+The result goes to one of:
+
+* the write buffer, for an SRAM way, coalescing with an entry of the same set
+  and way,
+* its CAM entry,
+* the export queue, as a spill (type 2), query response (type 3) or register
+  read response (type 4).
+
+A spilled access is never a forwarding source. An access that followed it
+without a read spills too, with its own counts only, and a query that followed
+it returns a miss with zero counts.
+
+Write buffer and CAM
+~~~~~~~~~~~~~~~~~~~~
+
+The write buffer holds at most one entry per set and way. An entry is written
+to its way in any cycle in which that way is not being read. It is searched by
+key for forwarding and by set and way to override stale read data.
+
+The CAM holds ``CAM_DEPTH`` entries for each table copy. Both copies are flops
+with a clock gate per entry, cleared by the reset and by the drain.
+
+Flow control, credits and ordering
+----------------------------------
+
+The crossbar counts credits per bank. The counters start at zero after reset.
+Each bank clears its tables and then sends eight ``upd_credit`` pulses, and
+``rec_ready`` first rises when all eight counters have reached 8. The
+crossbar issues:
+
+* a record when every bank holds at least as many credits as the record has
+  keys in that bank,
+* a query or register read when its bank holds one credit,
+* a mark when every bank holds one credit.
+
+An item that cannot be issued waits. Back-pressure travels up the spine
+through registered ready signals and skid buffers, never as a combinational
+stall across the spine. The crossbar never sends a bank more entries than it
+holds credits for.
+
+Input queue depth
+~~~~~~~~~~~~~~~~~
+
+The credit loop runs from issue (cycle 4) through the partition input register
+(5), the dequeue (6) and the credit register at the partition edge to the
+crossbar counter, 5 cycles in all. One access per cycle per bank therefore
+needs 5 credits in flight. The repeated record needs exactly that, because its
+four keys fall in four banks and each bank forwards one access per cycle. With
+8 entries we keep 3 spare, which also hold the burst of a record that puts
+several keys into one bank.
+
+Bank service rate and write buffer
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The two ways of a copy are single-ported SRAMs. An access that reads costs
+three port cycles (a read of each way and one write), and the two ports give
+two port cycles per cycle, so a bank serves at most two reading accesses in
+three cycles (0.67 per cycle).
+
+On uniform keys at 0.8 records per cycle the banks see 0.8 x 4 = 3.2 updates
+per cycle, or 3.2 / 8 = 0.4 per bank. Each way port then serves one read per
+update and half of the writes, 0.4 x (1 + 0.5) = 0.6, so it is busy about 60%
+of cycles. Forwarded accesses skip the read, so the repeated record needs
+writes only, which coalesce in the write buffer.
+
+Back-to-back reads leave no port free for writes, and eight of them would
+overflow a 4-entry buffer. The dequeue rule (free entries must exceed writes
+in flight) stops reading accesses until the ports have drained enough writes,
+so every write finds an entry. Four entries cover the accesses in D to W.
+
+Ordering
+~~~~~~~~
+
+Every access to one aggregate passes one bank's input queue in stream order.
+A query therefore sees every update of the records ahead of it in the same
+table and none behind it, and a mark splits the stream exactly. A query reads
+the table that is accumulating when it reaches its bank, so a query right
+behind a mark reads the new table, and the updates ahead of the mark are
+reported by the closing table's drain. The cases where requests meet are
+listed in the interface specification, section Outcomes where requests meet.
+
+Deadlock
+~~~~~~~~
+
+``exp_ready`` low stops the merger. Banks stop sending when their export
+credits run out, they stop dequeuing when their export slots are taken, their
+queues fill, the crossbar stops and ``rec_ready`` falls. No sink waits on a
+source, so the engine cannot deadlock.
+
+Export slots
+~~~~~~~~~~~~
+
+The export queue has 8 slots. An access reserves its slot at dequeue and keeps
+it until W, or until its beat has left if it makes one. Accesses in D, S, X
+and W need at most 4 reservations, so 4 slots kept for accesses let the bank
+dequeue one access per cycle whenever no beats are waiting. Accesses hold at
+most 7 slots, filled or reserved, and the drain engine holds at most 4 (the
+slots beyond the 4 kept). At least one slot is then always open to the drain,
+and a drain makes progress under sustained spills.
+
+Export merger
+-------------
+
+Merge stage ``k`` (0 to 3, west to east) takes banks ``k`` and ``k + 4`` and
+the chain from stage ``k - 1``. Stage 0 also takes the top's read responses,
+and stage 3 feeds the export port (``exp_valid`` and ``exp_data`` from flops,
+``exp_ready`` into a skid buffer).
+
+* Each bank's beats enter a 2-entry buffer in its stage. The stage returns one
+  ``bex_credit`` per beat passed on, and a bank starts with two export
+  credits.
+* Under saturation stage ``k`` serves upstream, bank ``k`` and bank ``k + 4``
+  in the ratio 2k : 1 : 1, so every bank gets one eighth of the stream. The
+  top's read responses at stage 0 are served whenever one waits, because they
+  are rare and must not starve.
+* Beats of one bank leave in the order the bank made them. Across banks the
+  order is free.
+
+The bank-to-stage credit loop is about 4 cycles (beat out of the bank's flop,
+stage buffer, credit flop, bank pin register), so two credits let one bank
+send about 2 / 4 = 0.5 beats per cycle. Under saturation a bank's share is
+0.125, so this limits only a bank that drains or spills alone.
+
+Interval ends
+-------------
+
+Time-sync handshake
+~~~~~~~~~~~~~~~~~~~
+
+``ts_tick`` is high for one ``ts_clk`` cycle at each interval end, and
+``ts_interval_id`` is the ID of the interval that the tick opens. The
+``ts_clk`` side and the core exchange one request and acknowledge per end:
+
+#. On a tick, when the request is low and the synchronized acknowledge is low,
+   the ``ts_clk`` side loads the ID register and the merged count and raises
+   the request. The ID register has no reset, so it stays stable even if
+   ``ts_rst_n`` strikes while the core captures it.
+#. The core sees the synchronized request, captures the ID and the merged
+   count and raises the acknowledge.
+#. The ``ts_clk`` side sees the acknowledge and lowers the request.
+#. The core sees the request low and lowers the acknowledge, and the
+   ``ts_clk`` side returns to idle when it sees that.
+
+The ID and the merged count never change while the request is up.
+
+Merge rule
+~~~~~~~~~~
+
+A mark is outstanding from its insertion until the interval-end beat of the
+drain that it starts has gone out. The core acknowledges a request as soon as
+it has inserted the mark, so the boundary lands where the tick put it. It then
+holds the acknowledge high, even after the request falls, for as long as the
+end is pending, that is until at most one mark is outstanding. A mark can
+therefore wait at the banks behind one unfinished drain, and the record stream
+stops behind it, but no third table is ever involved.
+
+A tick that arrives while the request is up, or while the synchronized
+acknowledge is still high, is merged. It is counted in a saturating 8-bit
+accumulator that is loaded with the next request. The pending end keeps its
+ID, and no boundary is moved without a flag.
+
+For each accepted end the core adds the merged count to ``MERGED_TICKS``,
+inserts a mark and counts it in ``INTERVAL_ENDS``. The mark carries the new
+ID (``upd_mark_id``) and a merged flag (``upd_mark_merged``, set for a
+non-zero count). The flag is stored with the table that this mark closes,
+because that table held more than one interval, and it is reported only in
+that table's bank-done and interval-end beats.
+
+Mark and drain
+~~~~~~~~~~~~~~
+
+At a mark each bank waits for its pipeline to empty, its write buffer to drain
+into the old copy and its drain engine to go idle. If the drain was still
+busy, ``BANK_MARK_WAITS`` counts the mark once, and the queue stops behind it.
+The bank then swaps copies, stores the new ID with the new table and starts
+the drain of the old one.
+
+The drain engine walks sets 0 to 255 of the retired copy. For each set it reads
+both ways, then in the next cycle writes zeros and queues the live entries
+(non-zero packet count) as type 1 beats, way 0 first. It then exports and
+clears the CAM entries in index order and sends one bank-done beat (type 6)
+with the drained table's ID, ID unknown flag and merged flag. The retired
+copy's SRAMs serve only the drain.
+
+The merger takes nothing more from a bank after its bank-done beat until the
+interval-end beat has gone out. When all eight bank-done beats have reached
+the end of the chain, the interval-end beat (type 5) goes out with their ID
+and flags, and the banks are released. Bank-done beats are never exported.
+
+Drain time and interval spacing
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each set costs two SRAM cycles (a read and a clear), so a bank walks its copy
+in 2 x 256 = 512 cycles. The export stream carries one entry per beat, and a
+full table holds 8 x (512 + ``CAM_DEPTH``) entries. For ``CAM_DEPTH`` 12 that
+is 8 x 524 = 4,192 beats, 4,192 cycles at one beat per cycle. The drain
+of an interval therefore takes the longer of 512 cycles and the beat count of
+all eight banks, plus the time taken by other beats and by ``exp_ready`` low.
+
+A drain finishes before the next mark reaches the banks when consecutive
+interval ends are at least one full drain apart, plus about 30 cycles for the
+handshake, the mark's way down the pipeline and the interval-end beat. For a
+full table with the export stream otherwise free that is about
+4,192 + 30 = 4,222 cycles, 4.2 us at 1 GHz (about 660 ``ts_clk`` cycles).
+
+When ticks come closer, the next mark waits at the banks and the record stream
+stalls behind it. A further end is held in the handshake until the previous
+interval-end beat has gone out, and ticks during that time merge.
+
+Interval IDs
+~~~~~~~~~~~~
+
+Each table copy keeps its interval ID, its ID unknown flag and its merged flag.
+After ``rst_n`` both copies hold ID 0 with the unknown flag set. The first
+table after a core reset keeps the unknown flag through its drain and its
+interval-end beat, even though the mark that closes it brings a known ID.
+Spills and responses carry the accumulating table's ID and flag, and top read
+responses use the accumulating table's ID and flag as tracked at the ingress.
+The beat fields are given in the interface specification, section Export
+beats.
+
+Spill bandwidth and table fill
+------------------------------
+
+A spill is one export beat. At 0.8 records per cycle the banks make 3.2
+updates per cycle, and the export stream takes one beat per cycle, so it can
+carry spills of at most 1 / 3.2 = 31%, about 30% of updates. At that rate
+the drain gets only the one slot kept for it in each bank. The table holds
+8 banks x 512 entries (256 sets x 2 ways) = 4,096 entries per copy, plus
+8 x ``CAM_DEPTH`` = 96 CAM entries.
+
+The uniform workload therefore draws from a key population that fills at most
+a quarter of the table, 1,024 aggregates over 2,048 sets. At 0.5 keys per set
+the share of sets with three keys or more is (Poisson)
+1 - 0.607 x (1 + 0.5 + 0.125) = 1.4%, which puts about 4 keys per bank beyond
+their ways, well inside a 12-entry CAM. The workload then spills almost
+nothing, and its drain is at most 1,024 + 96 = 1,120 beats.
+
+Configuration
+-------------
+
+Configuration writes and reads travel on the record stream as typed beats and
+execute at cycle 1 in stream order. A read returns the value after every
+earlier write. Prefix lengths and the hash seed are staged and become active
+at the next mark, as above. The register map is in the interface
+specification, section Registers.
+
+Resets
+------
+
+Core reset
+~~~~~~~~~~
+
+``rst_n`` passes through a plain two-flop synchronizer in the ``clk`` domain,
+with no asynchronous clear, and is asserted and released synchronously. Edges
+count from the first rising edge of ``clk`` at which ``rst_n`` is low:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Event
+   * - 1
+     - The first synchronizer stage goes low. The ports are open, and a
+       transfer at this edge completes.
+   * - 2
+     - The second stage goes low. A transfer at this edge still completes.
+   * - 3
+     - ``rec_ready`` and ``exp_valid`` are port flops whose next value is
+       forced low by the second stage, so they are low after this edge. A
+       transfer at this edge still completes.
+   * - 4
+     - The core reset register goes low. It is distributed through one
+       register in the spine and one at each partition input, so all banks
+       enter and leave reset in the same cycle.
+   * - later
+     - No transfer completes until the table clear after the release ends.
+
+Both port signals are closed by ``clk``-driven flops, and no asynchronous
+path reaches any port, so no ``set_max_delay`` is needed. Other flops have a
+synchronous reset or none, because ASAP7 scan flops have no asynchronous
+reset.
+
+After ``rst_n`` rises, the release passes the same registers. Every bank then
+writes zeros into all four SRAMs in parallel (256 cycles), with its CAMs
+already cleared, and sends eight credit pulses in eight consecutive cycles.
+``rec_ready`` rises once all eight counters have reached 8, and a record in
+that first cycle is taken.
+
+A ``rst_n`` alone leaves the ``ts_clk`` side running. The core's acknowledge
+is cleared, and a request that is still up after the reset is accepted once
+the tables are clear, so that end is delivered and closes the first table. An
+end that the core had acknowledged before the reset is lost with the core
+state. Until the first interval end after the reset, beats carry the ID
+unknown flag.
+
+Time-sync reset
+~~~~~~~~~~~~~~~
+
+``ts_rst_n`` has its own two-flop synchronizer in the ``ts_clk`` domain.
+Counting ``ts_clk`` edges from the first at which ``ts_rst_n`` is low, a tick
+at edge 1 or 2 may still raise a request, and the ``ts_clk`` logic is in reset
+from edge 3. The reset clears the request and the merged accumulator and
+returns the side to idle. Ticks merged but not yet sent are lost and are not
+counted. After release the side needs the second edge with
+``ts_rst_n`` high before it takes a tick, and it raises a new request only
+when the synchronized acknowledge is low. No end reaches the core that no tick
+started, and an end that the core has captured is delivered with its ID. The
+contract is given in the interface specification, section Resets.
+
+Scan
+----
+
+Scan is mux-D. Our own script swaps the flops for scan flops and stitches the
+chains by placement.
+
+* Each partition has 12 chains, ending at its own ``scan_in`` and ``scan_out``
+  pins on the south edge. The top carries them unchanged to top ports 0 to 95.
+* The top's ``clk`` flops form chains 96 to 105. The ``ts_clk`` flops form
+  chain 106, shifted by ``ts_clk``.
+* A chain holds at most 1,000 flops.
+* Every clock gate takes ``scan_en`` as its test enable, so shift reaches
+  every flop.
+
+We estimate about 7,900 flops per partition at ``CAM_DEPTH`` 12, mostly the
+two CAM copies (2 x 12 x 128 = 3,072), the export queue (8 x 184 = 1,472) and
+the input queue (about 1,100). Each extra CAM entry adds 256 flops, so at
+``CAM_DEPTH`` 14 the estimate reaches 8,400. Eight chains of 1,000 would not
+hold that, so we use 12 chains per partition (12,000 flops) and 10 for the
+top's ``clk`` flops, which leaves room for the whole accepted range. The chain
+length is checked on every scan netlist. The ``ts_clk`` chain holds about 50
+flops.
+
+Memories
+--------
+
+Each bank holds copy A (ways A0 and A1) and copy B (ways B0 and B1), one
+``fakeram_256x128`` each:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Property
+     - Value
+   * - Size
+     - 16.72 x 84 um, pins on one long edge on M4
+   * - Ports
+     - one, read data in the cycle after a read
+   * - Clock to output
+     - 218 ps
+   * - Setup, hold
+     - 50 ps, 50 ps
+   * - Inputs
+     - 138 (8 address, 128 write data, chip enable, write enable)
+   * - Power
+     - 2.5 mW
+   * - Timing view
+     - typical only, timed with a 10% derate at every corner
+
+Because the SRAM has a typical view only, every figure that rests on it is an
+estimate.
+
+Clocks
+------
+
+The periods and uncertainties of both clocks are given under Targets. The only
+crossings between the clocks are the request, acknowledge and reset
+synchronizers and the ID and merged count, which are stable while the request
+is up.
+
+``clk`` enters at the top's southwest corner from the chip spine. A top trunk
+runs north to the spine and east to its centre, where an H-tree feeds the eight
+partition clock pins at equal delay. The spine's registers are balanced to the
+partition registers, not to the partition pins, using the clock latency in the
+partition's timing model. The insertion delay budget at SS:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Budget
+   * - Top, corner to partition clock pin
+     - 330 ps
+   * - Partition, clock pin to registers
+     - 230 ps
+   * - Spare
+     - 40 ps
+   * - Total
+     - 600 ps
+
+The trunk runs about 160 um north and 320 um east before the H-tree, and RVT
+buffers would need about 350 ps for it alone. We use LVT clock buffers and a
+double-width rule on the M6 and M7 trunk to stay within 330 ps.
+
+Each bank's four SRAM clock pins hang on a branch of their own, about 50 ps
+ahead of the bank's registers. A register launches at least 50 ps after the
+SRAM samples, which covers the SRAM's 50 ps hold without buffers. The read
+path gains the same 50 ps, and the address and write-data paths have the slack
+to give it.
+
+Port budgets
+------------
+
+Budgets on both levels count from the mean arrival of ``clk`` at the
+registers, because the neighbours on both streams balance their trees to the
+same insertion delay.
+
+Every partition input is registered at its pin and every output comes from a
+flop. At most 30% of the period lies inside the partition, so every ``upd_``
+and ``bex_`` port has 700 ps outside:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Partition ports
+     - Inside
+     - Outside
+   * - ``upd_*`` inputs, ``bex_credit``, ``rst_n``
+     - at most 300 ps, pin to register
+     - 700 ps input delay
+   * - ``upd_credit``, ``bex_valid``, ``bex_data``
+     - at most 300 ps, register to pin
+     - 700 ps output delay
+   * - ``bank_id``, ``scan_en``
+     - constant in ``func``
+     -
+
+The top's I/O budgets:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Top ports
+     - External delay
+     - Left inside
+   * - ``rec_valid``, ``rec_data``
+     - 400 ps input delay
+     - 600 ps
+   * - ``rec_ready``
+     - 450 ps output delay
+     - 550 ps
+   * - ``exp_valid``, ``exp_data``
+     - 500 ps output delay
+     - 500 ps
+   * - ``exp_ready``
+     - 450 ps input delay
+     - 550 ps
+
+The ingress registers sit at the west pins and the export port registers at
+the east pins, so the inside budgets hold short wires only.
+
+Floorplan
+---------
+
+Partition
+~~~~~~~~~
+
+The partition outline is about 150 x 126 um. We size it from the area:
+
+* SRAMs: 4 x 16.72 x 84 = 5,618 um2.
+* Cells: about 23,000, about 4,300 um2 once routed (about 3,700 um2 in the
+  scan netlist plus a 16% growth allowance). About half of the cells are the
+  two CAM copies, about 900 per entry.
+* Taps: about 80 um2.
+* Utilization, measured on the routed database as cells, taps and macros over
+  the core (no fill or decap), must be 53%, so the core is
+  (4,300 + 80 + 5,618) / 0.53 = 18,860 um2, and 150 x 126 = 18,900 um2.
+
+Cell area grows 8 to 24% from the scan netlist to routing on ASAP7, so a core
+sized at synthesis would route at 55 to 58%. The first outline allows 16%
+growth, and the outline is fixed from the first routed partition at RTL
+freeze.
+
+Inside the partition:
+
+* All signal pins and the clock pin are on the south edge, the clock pin at
+  its middle. The partition has 363 inputs and 194 outputs, 557 pins at an
+  average pitch of 0.27 um, which the vertical layers hold with room.
+* The four SRAMs sit along the north edge, 84 um tall, in two mirrored pairs.
+  The pin edges of each pair face a shared 20 um channel. Each pair holds one
+  copy, or one way of both copies, whichever gives shorter wires.
+  4 x 16.72 + 2 x 20 = 107 um of the 150 um width is taken.
+* The input queue lies along the south edge, lookup and add between the SRAM
+  channels, the CAM and drain engine in the middle and the export queue at
+  the south-east.
+
+Top
+~~~
+
+The top is 648 x 324 um (2:1). Two rows of four partitions lie on either side
+of a 60 um spine, with 12 um channels between partition columns and 6 um
+margins at the die edges:
+
+* Width: 6 + 4 x 150 + 3 x 12 + 6 = 648 um.
+* Height: 6 + 126 + 60 + 126 + 6 = 324 um.
+
+For a 2:1 outline with 150 x 126 um partitions the spine height is
+48 + 1.5 c - e um, with ``c`` the column channel and ``e`` the edge margin,
+which gives 48 + 18 - 6 = 60 um.
+
+* North row ``u_bank0`` to ``u_bank3`` in R0, south row ``u_bank4`` to
+  ``u_bank7`` in MX, so every partition's pin edge faces the spine. Column
+  ``k`` holds banks ``k`` and ``k + 4``.
+* ``rec_*`` pins on the west edge and ``exp_*`` pins on the east edge, both
+  within the spine's height. Each side has 258 pins in 60 um, a pitch of
+  0.23 um on M4 and M6.
+* ``clk`` at the southwest corner on the south edge. ``rst_n``, ``ts_*`` and
+  ``scan_*`` on the south edge, west half.
+* Along the spine from west to east: ingress, key builder, hashers, crossbar
+  at the centre, one merge stage per column, export port at the east end. The
+  hashers sit against the crossbar so that their bank and set bits stay local.
+
+Spine tracks
+~~~~~~~~~~~~
+
+Only M2, M4 and M6 run east-west in the spine. From the ASAP7 technology LEF:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Pitch
+     - Tracks in 60 um
+     - Use
+   * - M2
+     - 36 nm
+     - 1,666
+     - spine cells' own wiring and rails, not counted
+   * - M4
+     - 48 nm
+     - 1,250
+     - signals
+   * - M6
+     - 64 nm
+     - 937
+     - signals, clock trunk
+
+We take 25% of M4 and M6 for cell pin access, the grid's via stacks and the
+clock trunk, which leaves 0.75 x (1,250 + 937) = 1,640, about 1,600 usable
+tracks.
+
+The worst cut lies just west of the crossbar, where the lanes to the western
+columns, the record path and the export chain all cross:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Signals
+   * - Lanes: 4 x (1 valid + 3 bank + 8 set + 48 key + 2 level)
+     - 248
+   * - Shared: 2 op + 16 packets + 32 bytes + 16 tag
+     - 66
+   * - Mark: 1 mark + 32 ID + 1 merged
+     - 34
+   * - Record path to the crossbar: 4 x 50 key and level + 66 shared
+     - 266
+   * - Export chain: 184 data + valid
+     - 185
+   * - Credits of the western banks
+     - 4
+   * - Total
+     - about 800
+
+The lanes share one copy of the record's counts and tag. With about 1,600
+usable tracks the spine has a margin of two.
+
+Layers
+~~~~~~
+
+The partition's supply pins are on M6. M7 runs north-south and is the top's only
+signal layer over the partitions, so every east-west top signal stays in the
+spine or the channels.
+
+Power grid
+----------
+
+* Partition: M1 rails, M5 straps over the SRAMs' M4 supply stripes, and M6
+  straps that are the partition's supply pins.
+* Top: M7 straps over the partitions join their M6 pins, and an M8 and M9 mesh
+  is fed at the chip's bump positions. The spine's rails reach the same mesh.
+
+The 2% static IR limit is shared between the levels, because their drops add:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Share
+     - At 0.63 V
+   * - Partition
+     - 0.7%
+     - 4.4 mV
+   * - Top
+     - 1.3%
+     - 8.2 mV
+   * - Total
+     - 2%
+     - 12.6 mV
+
+Each SRAM is taken at 2.5 mW, about 4 mA at 0.63 V, so a partition's four
+SRAMs draw 10 mW and the 32 SRAMs of the top 80 mW. Cell power comes from the
+activity of the uniform workload run.
+
+Hold buffers
+------------
+
+The hold-buffer limit of 8% of cell area is about 0.08 x 3,700 = 300 um2 in
+the partition, taken on the scan netlist's cell area. Without the early SRAM
+clock the SRAM inputs would need about five buffers on each of 4 x 138
+inputs, about 200 um2, and with the scan shift paths (about 120 um2) the
+total of 320 um2 would reach 8.6%. With the early branch only the shift paths
+remain, about 3%.
