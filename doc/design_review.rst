@@ -47,8 +47,9 @@ R2-5 from the second, and every row stays open until its run passes.
      - The first fix (ports forced low by the synchronizer's asynchronous
        output under ``set_max_delay``) is replaced by R2-2. The ports are now
        closed from ``clk``-driven flops after a synchronized assertion, low
-       after edge 2, and no asynchronous path reaches a port.
-     - ``+test=reset_core`` (no transfer at any edge from edge 3 with
+       after edge 3, the logic behind them enters reset at edge 4, and no
+       asynchronous path reaches a port.
+     - ``+test=reset_core`` (no transfer at any edge from edge 4 with
        ``rst_n`` low, access in the first cycle after the reset)
      - open
    * - DR-4
@@ -168,9 +169,10 @@ R2-5 from the second, and every row stays open until its run passes.
        whether a beat transferred at that edge.
      - serious
      - A plain two-flop synchronizer with synchronous assertion. ``rec_ready``
-       and ``exp_valid`` are gated by its second stage and low after edge 2,
-       the core reset follows at edge 3, and no ``set_max_delay`` is needed.
-     - ``+test=reset_core`` (edges 1 to 3 of the reset in mid-traffic)
+       and ``exp_valid`` are port flops forced low by its second stage, low
+       after edge 3, the core reset follows at edge 4, and no
+       ``set_max_delay`` is needed.
+     - ``+test=reset_core`` (edges 1 to 4 of the reset in mid-traffic)
      - open
    * - R2-3
      - After ``rst_n`` alone the first table's drain carries the closing

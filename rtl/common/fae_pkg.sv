@@ -48,19 +48,24 @@ package fae_pkg;
   localparam int HASH_OUT_W = 11;
 
   // Row i of the XOR matrix; output bit i is the parity of the rotated key under this mask.
-  localparam logic [HASH_IN_W-1:0] HASH_ROW [HASH_OUT_W] = '{
-    50'h2ba08121e4f14,
-    50'h23e70725652af,
-    50'h0ef941101a923,
-    50'h0f1ebf13c3217,
-    50'h2ffc321b48eb1,
-    50'h3be280ded4a27,
-    50'h10f3c31cf77fc,
-    50'h2a1aca4b2edf7,
-    50'h0dea4c508610d,
+  // Flat with row 10 first, so row i is HASH_ROWS[50 * i +: 50].
+  localparam logic [HASH_OUT_W*HASH_IN_W-1:0] HASH_ROWS = {
+    50'h342a7262ad5b2,
     50'h06dcb9da7a465,
-    50'h342a7262ad5b2
+    50'h0dea4c508610d,
+    50'h2a1aca4b2edf7,
+    50'h10f3c31cf77fc,
+    50'h3be280ded4a27,
+    50'h2ffc321b48eb1,
+    50'h0f1ebf13c3217,
+    50'h0ef941101a923,
+    50'h23e70725652af,
+    50'h2ba08121e4f14
   };
+
+  function automatic logic [HASH_IN_W-1:0] hash_row(input int index);
+    return HASH_ROWS[index*HASH_IN_W +: HASH_IN_W];
+  endfunction
 
   // LANE OPERATIONS
   localparam logic [1:0] OP_UPDATE = 2'd0;

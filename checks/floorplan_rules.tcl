@@ -1,0 +1,421 @@
+
+set level    $::env(FAE_LEVEL)
+set odb_file $::env(FAE_ODB)
+set stage    $::env(FAE_STAGE)
+set settings $::env(FAE_SETTINGS)
+
+set failures 0
+set checked 0
+
+proc verdict {ok item detail} {
+  global failures checked
+  incr checked
+  if {$ok} {
+    puts "pass  $item  $detail"
+  } else {
+    puts "FAIL  $item  $detail"
+    incr failures
+  }
+}
+
+# RULES
+set target_util_pct   53.0
+set routed_util_tol   1.0
+set growth_allowance  1.24
+set max_chain_flops   1000
+set bank_chains       8
+set top_clk_chains    8
+set sram_channel_um   20.0
+set channel_tol_um    0.5
+set clock_pin_tol_um  2.0
+set top_margin_um     6.0
+set top_channel_um    12.0
+set top_spine_um      60.0
+set max_layer(fae_bank)        M6
+set max_layer(fae_top)         M7
+set max_supply_layer(fae_bank) M6
+set max_supply_layer(fae_top)  M9
+
+# DATABASE
+read_db $odb_file
+set block [ord::get_db_block]
+set tech  [[ord::get_db] getTech]
+set dbu   [$block getDefUnits]
+set die   [$block getDieArea]
+set core  [$block getCoreArea]
+set die_x0 [expr {[$die xMin] / double($dbu)}]
+set die_y0 [expr {[$die yMin] / double($dbu)}]
+set die_x1 [expr {[$die xMax] / double($dbu)}]
+set die_y1 [expr {[$die yMax] / double($dbu)}]
+set die_w  [expr {$die_x1 - $die_x0}]
+set die_h  [expr {$die_y1 - $die_y0}]
+puts "info  die [format %.3f $die_w] x [format %.3f $die_h] um"
+
+# FLOW SETTINGS
+# The settings file is plain Tcl that sets flow variables; only the routing layers are read here.
+set fp [open $settings]
+set settings_text [read $fp]
+close $fp
+set found_layer ""
+if {[regexp -line {^\s*set\s+(?:::)?max_routing_layer\s+(\S+)} $settings_text -> found_layer]} {
+  verdict [expr {$found_layer eq $max_layer($level)}] layers/settings "max_routing_layer $found_layer, rule $max_layer($level)"
+} else {
+  verdict 0 layers/settings "no max_routing_layer in $settings"
+}
+
+# ROUTING LAYERS IN THE DATABASE
+set layer_rank {}
+foreach layer [$tech getLayers] {
+  if {[$layer getType] eq "ROUTING"} {
+    dict set layer_rank [$layer getName] [$layer getRoutingLevel]
+  }
+}
+set signal_limit [dict get $layer_rank $max_layer($level)]
+set supply_limit [dict get $layer_rank $max_supply_layer($level)]
+set high_signal 0
+set high_supply 0
+foreach net [$block getNets] {
+  if {[$net isSpecial]} {
+    foreach swire [$net getSWires] {
+      foreach box [$swire getWires] {
+        set layer [$box getTechLayer]
+        if {$layer ne "NULL" && [$layer getType] eq "ROUTING" && [$layer getRoutingLevel] > $supply_limit} {
+          incr high_supply
+        }
+      }
+    }
+  } else {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      foreach shape [$wire getShapes] {
+        if {[$shape isVia]} {
+          continue
+        }
+        set layer [$shape getTechLayer]
+        if {[$layer getRoutingLevel] > $signal_limit} {
+          incr high_signal
+        }
+      }
+    }
+  }
+}
+verdict [expr {$high_signal == 0}] layers/signal "$high_signal signal shapes above $max_layer($level)"
+verdict [expr {$high_supply == 0}] layers/supply "$high_supply supply shapes above $max_supply_layer($level)"
+
+# UTILIZATION
+# Cells and taps and macros over the core, without fill or decap.
+set core_area [expr {[$core dx] / double($dbu) * [$core dy] / double($dbu)}]
+set used 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set name [$master getName]
+  if {[string match "FILLER*" $name] || [string match "DECAP*" $name]} {
+    continue
+  }
+  set used [expr {$used + [$master getWidth] / double($dbu) * [$master getHeight] / double($dbu)}]
+}
+set util [expr {100.0 * $used / $core_area}]
+if {$level eq "fae_bank"} {
+  if {$stage eq "routed"} {
+    verdict [expr {abs($util - $target_util_pct) <= $routed_util_tol}] utilization "[format %.2f $util]% routed, rule $target_util_pct +- $routed_util_tol"
+  } else {
+    set low [expr {$target_util_pct / $growth_allowance}]
+    verdict [expr {$util <= $target_util_pct && $util >= $low}] utilization "[format %.2f $util]% placed, rule [format %.1f $low] to $target_util_pct"
+  }
+} else {
+  puts "info  utilization [format %.2f $util]% (no rule at the top)"
+}
+
+# MACROS AND KEEP-OUTS
+proc box_um {box} {
+  global dbu
+  return [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}] \
+               [expr {[$box xMax] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]]
+}
+
+set macros {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend macros $inst
+  }
+}
+
+# Standard cells may not sit inside a macro's keep-out.
+set halo_um 0.0
+if {[regexp -line {^\s*set\s+(?:::)?macro_halo_um\s+(\S+)} $settings_text -> halo_um]} {
+  verdict [expr {$halo_um > 0}] keepout/settings "macro_halo_um $halo_um"
+} else {
+  verdict 0 keepout/settings "no macro_halo_um in $settings"
+}
+set intruders 0
+foreach macro $macros {
+  lassign [box_um [$macro getBBox]] mx0 my0 mx1 my1
+  set kx0 [expr {$mx0 - $halo_um}]
+  set ky0 [expr {$my0 - $halo_um}]
+  set kx1 [expr {$mx1 + $halo_um}]
+  set ky1 [expr {$my1 + $halo_um}]
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || ![$inst isPlaced]} {
+      continue
+    }
+    if {[string match "TAPCELL*" [$master getName]] || [$master getType] eq "ENDCAP" || [$master getType] eq "CORE_WELLTAP"} {
+      continue
+    }
+    lassign [box_um [$inst getBBox]] x0 y0 x1 y1
+    if {$x0 < $kx1 - 0.001 && $x1 > $kx0 + 0.001 && $y0 < $ky1 - 0.001 && $y1 > $ky0 + 0.001} {
+      incr intruders
+      if {$intruders <= 5} {
+        puts "info  [$inst getName] inside the keep-out of [$macro getName]"
+      }
+    }
+  }
+}
+verdict [expr {$intruders == 0}] keepout/cells "$intruders cells inside macro keep-outs"
+
+if {$level eq "fae_bank"} {
+  # Four SRAMs on the north edge, in two pairs whose pin edges face a shared channel.
+  set srams {}
+  foreach macro $macros {
+    if {[[$macro getMaster] getName] eq "fakeram_256x128"} {
+      lappend srams $macro
+    }
+  }
+  verdict [expr {[llength $srams] == 4}] macros/count "[llength $srams] fakeram_256x128"
+  set core_y1 [expr {[$core yMax] / double($dbu)}]
+  set west_pins {}
+  set east_pins {}
+  foreach sram $srams {
+    lassign [box_um [$sram getBBox]] x0 y0 x1 y1
+    verdict [expr {abs($y1 - $core_y1) <= 1.0}] macros/north/[$sram getName] "top edge at [format %.3f $y1], core top [format %.3f $core_y1]"
+    # The pins are on the master's west edge; R0 and MX keep them west, MY and R180 put them east.
+    set orient [$sram getOrient]
+    if {$orient eq "R0" || $orient eq "MX"} {
+      lappend west_pins [list $x0 $x1 [$sram getName]]
+    } elseif {$orient eq "MY" || $orient eq "R180"} {
+      lappend east_pins [list $x0 $x1 [$sram getName]]
+    } else {
+      verdict 0 macros/orient/[$sram getName] "orientation $orient"
+    }
+  }
+  set pairs 0
+  foreach east $east_pins {
+    lassign $east ex0 ex1 ename
+    foreach west $west_pins {
+      lassign $west wx0 wx1 wname
+      set gap [expr {$wx0 - $ex1}]
+      if {abs($gap - $sram_channel_um) <= $channel_tol_um} {
+        incr pairs
+        puts "info  pair $ename | $wname, channel [format %.3f $gap] um"
+      }
+    }
+  }
+  verdict [expr {$pairs == 2}] macros/pairs "$pairs pairs facing a $sram_channel_um um channel"
+} else {
+  # Partitions in two rows of four around the spine, pin edges facing it.
+  set bank_w 0
+  set bank_h 0
+  for {set bank 0} {$bank < 8} {incr bank} {
+    set inst [$block findInst u_bank$bank]
+    if {$inst eq "NULL"} {
+      verdict 0 macros/u_bank$bank "not found"
+      continue
+    }
+    set bank_w [expr {[[$inst getMaster] getWidth] / double($dbu)}]
+    set bank_h [expr {[[$inst getMaster] getHeight] / double($dbu)}]
+    set column [expr {$bank % 4}]
+    set want_orient [expr {$bank < 4 ? "R0" : "MX"}]
+    set want_x [expr {$die_x0 + $top_margin_um + $column * ($bank_w + $top_channel_um)}]
+    set want_y [expr {$bank < 4 ? $die_y1 - $top_margin_um - $bank_h : $die_y0 + $top_margin_um}]
+    lassign [box_um [$inst getBBox]] x0 y0 x1 y1
+    set ok [expr {[$inst getOrient] eq $want_orient && abs($x0 - $want_x) <= 0.5 && abs($y0 - $want_y) <= 0.5}]
+    verdict $ok macros/u_bank$bank "[$inst getOrient] at [format %.3f $x0] [format %.3f $y0], rule $want_orient at [format %.3f $want_x] [format %.3f $want_y]"
+  }
+  set spine [expr {$die_h - 2 * $top_margin_um - 2 * $bank_h}]
+  verdict [expr {abs($spine - $top_spine_um) <= 0.5}] floorplan/spine "[format %.3f $spine] um"
+  set width_rule [expr {2 * $top_margin_um + 4 * $bank_w + 3 * $top_channel_um}]
+  verdict [expr {abs($die_w - $width_rule) <= 0.5 && abs($die_w - 2 * $die_h) <= 0.5}] floorplan/outline "[format %.3f $die_w] x [format %.3f $die_h] um, rule 2:1 with $top_channel_um um channels"
+}
+
+# PIN SIDES
+proc pin_center {bterm} {
+  global dbu
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+    }
+  }
+  return {}
+}
+
+proc pin_side {x y} {
+  global die_x0 die_y0 die_x1 die_y1
+  set distances [list [expr {$y - $die_y0}] south [expr {$die_y1 - $y}] north [expr {$x - $die_x0}] west [expr {$die_x1 - $x}] east]
+  set best 1e9
+  set side ""
+  foreach {distance name} $distances {
+    if {$distance < $best} {
+      set best $distance
+      set side $name
+    }
+  }
+  return $side
+}
+
+set misplaced 0
+set unplaced 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net ne "NULL" && [$net isSpecial]} {
+    continue
+  }
+  set name [$bterm getName]
+  set center [pin_center $bterm]
+  if {$center eq ""} {
+    incr unplaced
+    continue
+  }
+  lassign $center x y
+  set side [pin_side $x $y]
+  if {$level eq "fae_bank"} {
+    set ok [expr {$side eq "south"}]
+    if {$name eq "clk"} {
+      set mid [expr {($die_x0 + $die_x1) / 2.0}]
+      verdict [expr {$ok && abs($x - $mid) <= $clock_pin_tol_um}] pins/clk "at [format %.3f $x] on $side, middle [format %.3f $mid]"
+    }
+  } else {
+    set spine_y0 [expr {$die_y0 + $top_margin_um + $bank_h}]
+    set spine_y1 [expr {$spine_y0 + $top_spine_um}]
+    set in_spine [expr {$y >= $spine_y0 && $y <= $spine_y1}]
+    if {[string match rec_* $name]} {
+      set ok [expr {$side eq "west" && $in_spine}]
+    } elseif {[string match exp_* $name]} {
+      set ok [expr {$side eq "east" && $in_spine}]
+    } elseif {$name eq "clk"} {
+      set ok [expr {$side eq "south" && $x <= $die_x0 + 0.1 * $die_w}]
+      verdict $ok pins/clk "at [format %.3f $x] [format %.3f $y] on $side"
+    } else {
+      set ok [expr {$side eq "south" && $x <= $die_x0 + $die_w / 2.0}]
+    }
+  }
+  if {!$ok} {
+    incr misplaced
+    if {$misplaced <= 5} {
+      puts "info  pin $name at [format %.3f $x] [format %.3f $y] on $side"
+    }
+  }
+}
+verdict [expr {$unplaced == 0}] pins/placed "$unplaced pins without a shape"
+verdict [expr {$misplaced == 0}] pins/sides "$misplaced pins off their side"
+
+# SCAN CHAINS
+# Follows each chain from its scan_in port through scan flops, buffers and inverters to a scan_out port.
+proc chain_next {net visited_name} {
+  upvar $visited_name visited
+  set found {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    set pin [[$iterm getMTerm] getName]
+    if {[string match "SDF*" $master] && $pin eq "SI"} {
+      lappend found [list flop $inst]
+    } elseif {[string match "BUF*" $master] || [string match "INV*" $master] || [string match "HB*" $master]} {
+      lappend found [list pass $inst]
+    }
+  }
+  return $found
+}
+
+proc output_net {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getNet]
+    }
+  }
+  return "NULL"
+}
+
+if {$level eq "fae_bank"} {
+  set chains $bank_chains
+  set first_chain 0
+} else {
+  set chains [expr {$top_clk_chains + 1}]
+  set first_chain 64
+}
+set on_chain {}
+for {set chain $first_chain} {$chain < $first_chain + $chains} {incr chain} {
+  set bterm [$block findBTerm "scan_in\[$chain\]"]
+  if {$bterm eq "NULL"} {
+    verdict 0 chains/$chain "no port scan_in\[$chain\]"
+    continue
+  }
+  set net [$bterm getNet]
+  set flops 0
+  set end ""
+  set steps 0
+  array unset visited
+  while {$net ne "NULL" && $steps < 200000} {
+    incr steps
+    foreach out_bterm [$net getBTerms] {
+      if {[$out_bterm getIoType] eq "OUTPUT"} {
+        set end [$out_bterm getName]
+      }
+    }
+    if {$end ne ""} {
+      break
+    }
+    set next [chain_next $net visited]
+    if {[llength $next] != 1} {
+      break
+    }
+    lassign [lindex $next 0] kind inst
+    if {[info exists visited([$inst getName])]} {
+      break
+    }
+    set visited([$inst getName]) 1
+    if {$kind eq "flop"} {
+      incr flops
+      dict set on_chain [$inst getName] $chain
+    }
+    set net [output_net $inst]
+  }
+  set ok [expr {$end eq "scan_out\[$chain\]" && $flops > 0 && $flops <= $max_chain_flops}]
+  verdict $ok chains/$chain "$flops flops, ends at [expr {$end eq {} ? {nothing} : $end}]"
+}
+
+# Every flop is a scan flop on a chain, except the synchronizers' flops, which stay off the chains.
+set off_chain 0
+set plain_flops 0
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  set name [$inst getName]
+  set synchronizer [string match "*sync*stage*" $name]
+  if {[string match "DFF*" $master]} {
+    if {!$synchronizer} {
+      incr plain_flops
+      if {$plain_flops <= 5} {
+        puts "info  plain flop $name ($master)"
+      }
+    }
+  } elseif {[string match "SDF*" $master]} {
+    if {$synchronizer} {
+      incr off_chain
+      puts "info  synchronizer flop $name is a scan flop"
+    } elseif {![dict exists $on_chain $name]} {
+      incr off_chain
+      if {$off_chain <= 5} {
+        puts "info  scan flop $name on no chain"
+      }
+    }
+  }
+}
+verdict [expr {$plain_flops == 0}] chains/plain "$plain_flops flops without scan"
+verdict [expr {$off_chain == 0}] chains/coverage "$off_chain scan flops off the chains"
+
+puts "floorplan rules: $checked checked, $failures failed"
+if {$failures > 0} {
+  exit 1
+}

@@ -1,0 +1,90 @@
+{
+  "top": "fae_bank",
+  "files": [
+    "rtl/common/fae_pkg.sv",
+    "rtl/common/fae_sync.sv",
+    "rtl/common/fae_clock_gate.sv",
+    "rtl/common/fae_sram_256x128.sv",
+    "rtl/bank/fae_bank.sv",
+    "rtl/bank/fae_bank_adder.sv",
+    "rtl/bank/fae_bank_cam.sv",
+    "rtl/bank/fae_bank_drain.sv",
+    "rtl/bank/fae_bank_export_queue.sv",
+    "rtl/bank/fae_bank_input_queue.sv",
+    "rtl/bank/fae_bank_interval.sv",
+    "rtl/bank/fae_bank_lookup.sv",
+    "rtl/bank/fae_bank_status.sv",
+    "rtl/bank/fae_bank_table.sv",
+    "rtl/bank/fae_bank_table_clear.sv",
+    "rtl/bank/fae_bank_update.sv",
+    "rtl/bank/fae_bank_write_buffer.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "bench": {
+    "top": "fae_tb",
+    "files": [
+      "rtl/top/fae_beat_buffer.sv",
+      "rtl/top/fae_crossbar.sv",
+      "rtl/top/fae_export_port.sv",
+      "rtl/top/fae_hasher.sv",
+      "rtl/top/fae_ingress.sv",
+      "rtl/top/fae_key_builder.sv",
+      "rtl/top/fae_merge_stage.sv",
+      "rtl/top/fae_reset_control.sv",
+      "rtl/top/fae_top.sv",
+      "rtl/top/fae_ts_interface.sv",
+      "tb/fae_tb_pkg.sv",
+      "tb/fae_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 40,
+    "instance": "dut.u_bank0",
+    "plusargs": [
+      "+test=workload",
+      "+test=repeat",
+      "+test=reset_core",
+      "+test=reset_ts",
+      "+test=backpressure",
+      "+test=intervals",
+      "+test=spill",
+      "+test=query",
+      "+test=config",
+      "+test=alloc",
+      "+test=drops",
+      "+test=mixed"
+    ]
+  },
+  "spec": "doc/spec.rst",
+  "model": "model/fae_model.py",
+  "macros": [
+    "fakeram_256x128"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/fae_bank.tcl",
+    "sdc": [
+      "constraints/fae_bank.func.sdc",
+      "constraints/fae_bank.shift.sdc"
+    ]
+  },
+  "goal": null,
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

@@ -1,0 +1,49 @@
+# SYNTHESIS
+# Flops are LVT. The mapper may take any of the three Vts, and the SLVT share is
+# checked on the placed design.
+set synth_vts {L R SL}
+set flop_vt L
+set abc_delay_ps 800
+set prefix_adder kogge-stone
+set synchronizer_source fae_sync.sv
+set blackbox_modules {}
+
+# FLOORPLAN
+set die_size {150.0 126.0}
+set core_margin 1.08
+
+# The four table SRAMs sit along the north edge in two mirrored pairs. Each pair holds
+# one way of both copies, so the copy select and the way compare stay beside one
+# channel. Patterns match the SRAM instances from west to east.
+set sram_order {*u_sram_a0* *u_sram_b0* *u_sram_a1* *u_sram_b1*}
+set sram_channel 20.0
+set sram_halo 2.0
+
+# PINS
+# All signal pins are on the south edge, lanes west of the clock and the export
+# stream east of it. Scan pins follow their chains.
+set pin_layer M5
+set clock_port clk
+set west_pins {upd_* bank_id* rst_n}
+set east_pins {bex_*}
+
+# POWER GRID
+set rail_width 0.018
+# This M5 offset keeps every strap clear of the SRAM edges, where no via would fit.
+set strap5 {width 0.12 spacing 0.072 pitch 5.4 offset 0.8}
+set strap6 {width 0.288 spacing 0.096 pitch 5.4 offset 0.513}
+
+# SCAN
+set scan_chain_limit 1000
+
+# PLACEMENT
+set place_density 0.60
+
+# REPAIR
+# Slews are repaired with a margin, because legalization lengthens some nets.
+set setup_margin_ps 0
+set slew_margin_pct 10
+
+# REPORTS
+set bank_loop_start {u_lookup.x_hit_*}
+set slvt_share_limit 0.28

@@ -1,0 +1,80 @@
+source flow/asap7.tcl
+source flow/$::env(LEVEL).tcl
+open_checkpoint 2_2_pdn slow
+set build $::env(BUILD)
+set block [ord::get_db_block]
+
+# GLOBAL PLACEMENT
+# A first pass without the ports places the logic, then the pins follow it and the
+# timing-driven pass places everything again.
+global_placement -skip_io -density $place_density
+source flow/pins.tcl
+global_placement -timing_driven -density $place_density
+
+# SCAN CHAINS
+# The flops are cut into vertical strips of equal count, one chain each. A chain
+# runs north through the west half of its strip and back south through the east
+# half, so both ends lie near the south edge. SDFH has only QN, so every stage
+# inverts. The port is driven by an inverter after a chain of odd length and by a
+# buffer otherwise, so that every chain returns at scan_out what entered at scan_in.
+set flops {}
+foreach inst [$block getInsts] {
+  if {[string match SDFH* [[$inst getMaster] getName]]} {
+    set box [$inst getBBox]
+    lappend flops [list $inst [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+  }
+}
+set count [llength $flops]
+set scan_chains [llength [get_ports scan_in*]]
+if {$count > $scan_chains * $scan_chain_limit} {
+  error "$count scan flops do not fit in $scan_chains chains of $scan_chain_limit"
+}
+set flops [lsort -integer -index 1 $flops]
+
+set port_drivers [lmap name {BUFx2_ASAP7_75t_L INVx2_ASAP7_75t_L} {[ord::get_db] findMaster $name}]
+set report [open $build/3_1_scan_chains.txt w]
+set first 0
+for {set chain 0} {$chain < $scan_chains} {incr chain} {
+  set last [expr {($chain + 1) * $count / $scan_chains}]
+  set strip [lrange $flops $first [expr {$last - 1}]]
+  set first $last
+  set half [expr {[llength $strip] / 2}]
+  set north [lsort -integer -index 2 [lrange $strip 0 [expr {$half - 1}]]]
+  set south [lsort -integer -decreasing -index 2 [lrange $strip $half end]]
+  set order [lmap flop [concat $north $south] {lindex $flop 0}]
+
+  set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+  foreach inst $order {
+    [$inst findITerm SI] connect $net
+    set net [[$inst findITerm QN] getNet]
+  }
+
+  # The RTL ties the scan output low until the chain is stitched.
+  set port_net [[$block findBTerm "scan_out\[$chain\]"] getNet]
+  foreach iterm [$port_net getITerms] {
+    set tie [$iterm getInst]
+    if {![string match TIE* [[$tie getMaster] getName]]} {
+      error "scan_out\[$chain\] is driven by [$tie getName], not by the tie cell of the RTL"
+    }
+    odb::dbInst_destroy $tie
+  }
+
+  set inverted [expr {[llength $order] % 2}]
+  set driver [odb::dbInst_create $block [lindex $port_drivers $inverted] scan_out_driver_$chain]
+  [$driver findITerm A] connect $net
+  [$driver findITerm Y] connect $port_net
+  set box [[lindex $order end] getBBox]
+  $driver setLocation [$box xMin] [$box yMin]
+  $driver setPlacementStatus PLACED
+  puts $report "chain $chain scan_in\[$chain\] scan_out\[$chain\] length [llength $order] inverter $inverted"
+  foreach inst $order {
+    puts $report "  [string map {\\ {}} [$inst getName]]"
+  }
+}
+close $report
+puts "scan flops: $count in $scan_chains chains"
+
+# Pins move to the stitched chains.
+source flow/pins.tcl
+
+write_db $build/3_1_global_place.odb

@@ -1,0 +1,1002 @@
+// Self-checking top-level testbench of the flow aggregation engine.
+`timescale 1ns/1ps
+
+module fae_tb;
+  import fae_tb_pkg::*;
+
+  // CLOCKS AND PORTS
+  real          period_ns = 1.0;
+  logic         clk = 1'b0;
+  logic         ts_clk = 1'b0;
+  logic         rst_n = 1'b0;
+  logic         ts_rst_n = 1'b0;
+  logic         ts_tick = 1'b0;
+  logic [31:0]  ts_interval_id = '0;
+  logic         rec_valid = 1'b0;
+  logic         rec_ready;
+  logic [255:0] rec_data = '0;
+  logic         exp_valid;
+  logic         exp_ready = 1'b0;
+  logic [255:0] exp_data;
+  logic [106:0] scan_in = '0;
+  logic [106:0] scan_out;
+
+  initial begin
+    void'($value$plusargs("period_ns=%f", period_ns));
+    forever #(period_ns / 2.0) clk = ~clk;
+  end
+
+  initial begin
+    #0.37;
+    forever #3.2 ts_clk = ~ts_clk;
+  end
+
+  fae_top dut (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .ts_clk         (ts_clk),
+    .ts_rst_n       (ts_rst_n),
+    .ts_tick        (ts_tick),
+    .ts_interval_id (ts_interval_id),
+    .rec_valid      (rec_valid),
+    .rec_ready      (rec_ready),
+    .rec_data       (rec_data),
+    .exp_valid      (exp_valid),
+    .exp_ready      (exp_ready),
+    .exp_data       (exp_data),
+    .scan_en        (1'b0),
+    .scan_in        (scan_in),
+    .scan_out       (scan_out)
+  );
+
+  // BENCH STATE
+  fae_scoreboard sb = new();
+
+  localparam int READY_ALWAYS = 0;
+  localparam int READY_LOW    = 1;
+  localparam int READY_RANDOM = 2;
+  localparam int READY_BURSTS = 3;
+
+  logic [255:0] send_q [$];
+  int           ready_mode = READY_LOW;
+  int           ready_percent = 50;
+  int           valid_percent = 100;
+  longint       cycle = 0;
+  longint       transfers = 0;
+  longint       last_transfer = 0;
+  int           max_errors = 1;
+  logic [63:0]  random_state = 64'h9e3779b97f4a7c15;
+  int           reset_edges = 0;
+  bit           clearing = 1'b1;
+  int           clear_cycles = 0;
+  bit           stalled = 1'b0;
+  logic [255:0] stalled_data;
+  int           burst_left = 0;
+  bit           case_logging = 1'b0;
+  logic [255:0] case_seen [$];
+  int           quiet_cycles = 0;
+  logic [15:0]  next_tag = 16'h0001;
+  logic [31:0]  next_interval = 32'h0000_1000;
+  bit           feeding = 1'b0;
+  longint       watch_count = -1;
+  longint       watch_cycle = 0;
+  logic [255:0] last_sent;
+  int           feed_kind = 0;
+
+  // RANDOM NUMBERS
+  function automatic logic [31:0] random32();
+    random_state ^= random_state << 13;
+    random_state ^= random_state >> 7;
+    random_state ^= random_state << 17;
+    return random_state[31:0];
+  endfunction
+
+  function automatic int below(int limit);
+    return int'(random32() % limit);
+  endfunction
+
+  // PORT MONITOR AND DRIVER
+  always @(posedge clk) begin
+    cycle++;
+    fae_tb_pkg::now = cycle;
+
+    if (!rst_n) begin
+      reset_edges++;
+      clearing = 1'b1;
+      clear_cycles = 0;
+      if (reset_edges >= 4 && (rec_ready || exp_valid))
+        bench_error($sformatf("rec_ready %b exp_valid %b at edge %0d of rst_n", rec_ready, exp_valid, reset_edges));
+    end else begin
+      reset_edges = 0;
+      if (clearing) begin
+        clear_cycles++;
+        if (exp_valid) bench_error("exp_valid high before the table clear ended");
+        if (rec_ready) begin
+          clearing = 1'b0;
+          if (clear_cycles < 256) bench_error($sformatf("rec_ready rose %0d cycles after rst_n, before the table clear", clear_cycles));
+        end else if (clear_cycles > 2000) begin
+          bench_error("rec_ready stays low after rst_n");
+          clear_cycles = 0;
+        end
+      end
+    end
+
+    // record port
+    if (rec_valid && rec_ready && reset_edges != 0 && reset_edges < 4) begin
+      transfers++;
+    end else if (rec_valid && rec_ready && !clearing) begin
+      sb.accept(rec_data);
+      transfers++;
+      last_transfer = cycle;
+      if (transfers == watch_count) watch_cycle = cycle;
+    end
+
+    // export port
+    if (!clearing && reset_edges == 0) begin
+      if (stalled && (!exp_valid || exp_data != stalled_data))
+        bench_error($sformatf("export beat %h changed to %b/%h while stalled", stalled_data, exp_valid, exp_data));
+      if (exp_valid && exp_ready) begin
+        sb.observe(exp_data);
+        if (case_logging) case_seen.push_back(exp_data);
+      end
+      stalled = exp_valid && !exp_ready;
+      stalled_data = exp_data;
+      quiet_cycles = exp_valid ? 0 : quiet_cycles + 1;
+    end else begin
+      stalled = 1'b0;
+      quiet_cycles = 0;
+    end
+    if (reset_edges == 3) sb.reset();
+    sb.step();
+
+    if (fae_tb_pkg::errors >= max_errors) begin
+      $display("BENCH FAIL after %0d errors", fae_tb_pkg::errors);
+      $finish;
+    end
+
+    // next record beat
+    if (!rec_valid || rec_ready) begin
+      if (send_q.size() > 0 && (valid_percent >= 100 || below(100) < valid_percent)) begin
+        rec_valid <= 1'b1;
+        rec_data <= send_q.pop_front();
+      end else begin
+        rec_valid <= 1'b0;
+        rec_data <= {random32(), random32(), 192'h0};
+      end
+    end
+
+    // export sink
+    case (ready_mode)
+      READY_ALWAYS: exp_ready <= 1'b1;
+      READY_LOW:    exp_ready <= 1'b0;
+      READY_RANDOM: exp_ready <= below(100) < ready_percent;
+      default: begin
+        if (burst_left == 0) burst_left = 1 + below(200);
+        burst_left--;
+        if (burst_left == 0) exp_ready <= !exp_ready;
+      end
+    endcase
+  end
+
+  // WATCHDOG
+  longint limit_cycles = 150000;
+
+  always @(posedge clk) begin
+    if (cycle > limit_cycles) begin
+      bench_error($sformatf("watchdog after %0d cycles", cycle));
+      sb.report_open();
+      $display("BENCH FAIL watchdog");
+      $finish;
+    end
+  end
+
+  // SEQUENCE HELPERS
+  task automatic wait_cycles(int count);
+    repeat (count) @(posedge clk);
+  endtask
+
+  task automatic send(logic [255:0] beat);
+    send_q.push_back(beat);
+  endtask
+
+  task automatic drain_sends();
+    int guard;
+    guard = 0;
+    while (send_q.size() != 0 || rec_valid) begin
+      @(posedge clk);
+      guard = (rec_valid && rec_ready) ? 0 : guard + 1;
+      if (guard == 20000) bench_error("record stream stuck");
+    end
+  endtask
+
+  // With nothing sent for a while every record taken is behind the ingress
+  // buffers, so the model may catch up with the stream.
+  task automatic settle();
+    wait_cycles(64);
+    sb.still = 1'b1;
+  endtask
+
+  task automatic quiet();
+    int guard;
+    drain_sends();
+    settle();
+    guard = 0;
+    while (!(sb.idle() && quiet_cycles >= 32 && !clearing)) begin
+      @(posedge clk);
+      guard++;
+      if (guard == 20000) begin
+        bench_error("engine does not settle");
+        sb.report_open();
+      end
+    end
+    guard = 0;
+    while (!rec_ready && guard < 500) begin
+      @(posedge clk);
+      guard++;
+    end
+    if (!rec_ready) bench_error("rec_ready stays low while the engine is idle");
+  endtask
+
+  function automatic logic [15:0] take_tag();
+    next_tag = next_tag + 1;
+    return next_tag;
+  endfunction
+
+  function automatic logic [31:0] take_interval();
+    next_interval = next_interval + 32'd1 + 32'(below(3));
+    return next_interval;
+  endfunction
+
+  task automatic drive_tick(logic [31:0] interval);
+    @(negedge ts_clk);
+    ts_tick = 1'b1;
+    ts_interval_id = interval;
+    @(negedge ts_clk);
+    ts_tick = 1'b0;
+    ts_interval_id = random32();
+  endtask
+
+  // A mark placed in a quiet stream: the tick waits for every earlier
+  // interval end, so that the mark is inserted at once.
+  task automatic tick_known(logic [31:0] interval, int merged = 0);
+    int guard;
+    drain_sends();
+    settle();
+    guard = 0;
+    while (sb.marks_open() != 0) begin
+      @(posedge clk);
+      guard++;
+      if (guard == 50000) begin
+        bench_error("interval end does not come");
+        sb.report_open();
+      end
+    end
+    wait_cycles(2);
+    sb.note_tick(interval);
+    drive_tick(interval);
+    wait_cycles(60);
+    sb.mark_known(interval, merged);
+  endtask
+
+  // A mark under load; only records may follow it until it is placed.
+  task automatic tick_load(logic [31:0] interval, bit bound = 1'b1, int merged = 0);
+    sb.note_tick(interval);
+    sb.mark_pending(interval, bound, merged);
+    drive_tick(interval);
+  endtask
+
+  task automatic read_register(logic [15:0] address, output logic [31:0] data);
+    logic [15:0] tag;
+    int guard;
+    tag = take_tag();
+    send(read_beat(address, tag));
+    guard = 0;
+    while (!sb.read_result.exists(int'(tag))) begin
+      @(posedge clk);
+      guard++;
+      if (guard == 50000) begin
+        bench_error($sformatf("no response to the read of %h", address));
+        break;
+      end
+    end
+    data = sb.read_result.exists(int'(tag)) ? sb.read_result[int'(tag)] : '0;
+    sb.read_result.delete(int'(tag));
+  endtask
+
+  task automatic read_all_registers();
+    logic [15:0] addresses [$];
+    addresses = '{16'h0000, 16'h0001, 16'h0002, 16'h0003, 16'h0004, 16'h0005, 16'h0006, 16'h0007,
+                  16'h0010, 16'h0011, 16'h0012, 16'h0013, 16'h0014, 16'h0fff, 16'h1080, 16'hffff};
+    foreach (addresses[i]) send(read_beat(addresses[i], take_tag()));
+    for (int b = 0; b < BANKS; b++)
+      for (int index = 0; index < 7; index++)
+        send(read_beat(16'h1000 + 16'(16 * b + index), take_tag()));
+  endtask
+
+  task automatic ports_open();
+    int guard;
+    guard = 0;
+    while (clearing || !rst_n) begin
+      @(posedge clk);
+      guard++;
+      if (guard == 20000) bench_error("ports stay closed");
+    end
+  endtask
+
+  task automatic core_reset(int cycles);
+    @(posedge clk);
+    #(period_ns * 0.3);
+    rst_n = 1'b0;
+    wait_cycles(cycles);
+    #(period_ns * 0.45);
+    rst_n = 1'b1;
+  endtask
+
+  task automatic ts_reset(int edges);
+    @(negedge ts_clk);
+    ts_rst_n = 1'b0;
+    repeat (edges) @(negedge ts_clk);
+    ts_rst_n = 1'b1;
+  endtask
+
+  // TRAFFIC
+  localparam int FLOWS = 256;
+
+  logic [15:0] flow_domain [FLOWS];
+  logic [31:0] flow_source [FLOWS];
+  logic [31:0] flow_destination [FLOWS];
+  logic [15:0] flow_port [FLOWS];
+  logic [7:0]  flow_protocol [FLOWS];
+  int          flow_count = 224;
+  logic [15:0] hot_port [16];
+  logic [5:0]  gen_src_prefix = 6'd32;
+  logic [5:0]  gen_dst_prefix = 6'd32;
+
+  task automatic make_flows(int count, logic [15:0] domain);
+    flow_count = count;
+    for (int f = 0; f < count; f++) begin
+      flow_domain[f] = domain + 16'(below(3));
+      flow_source[f] = random32();
+      flow_destination[f] = random32();
+      flow_port[f] = 16'(random32());
+      flow_protocol[f] = below(2) ? 8'd6 : 8'd17;
+    end
+  endtask
+
+  // Ports whose level 2 keys fill one set of one bank, for spills.
+  task automatic make_hot_ports(logic [15:0] seed);
+    int found;
+    logic [10:0] place;
+    found = 0;
+    for (int port = 0; port < 65536 && found < 16; port++) begin
+      place = fae_hash(2'd2, {16'h0077, 8'd17, 8'h00, 16'(port)}, seed);
+      if (place == 11'h0a9) begin
+        hot_port[found] = 16'(port);
+        found++;
+      end
+    end
+    if (found < 16) bench_error("no hot set found");
+  endtask
+
+  function automatic logic [255:0] population_record();
+    int f;
+    f = below(flow_count);
+    return flow_beat(flow_domain[f], flow_source[f], flow_destination[f], 16'(random32()), flow_port[f],
+                     flow_protocol[f], 16'(1 + below(64)), random32() >> below(24));
+  endfunction
+
+  // A new key whose level 2 key falls in one bank.
+  function automatic logic [255:0] bank_record(int bank);
+    logic [255:0] beat;
+    do begin
+      beat = flow_beat(16'h0066, random32(), 32'h0c000001, 16'h1, 16'(random32()), 8'd6, 16'h1, 32'h40);
+    end while (fae_hash(2'd2, flow_key(beat, 2, 6'd32, 6'd32), 16'h0) % 8 != 11'(bank));
+    return beat;
+  endfunction
+
+  function automatic logic [255:0] fresh_record();
+    return flow_beat(16'h0055, random32(), random32(), 16'(random32()), 16'(random32()), 8'(random32()),
+                     16'(1 + below(4)), 32'(below(1500)));
+  endfunction
+
+  function automatic logic [255:0] hot_record();
+    return flow_beat(16'h0077, 32'h0a000001, 32'h0b000001, 16'h1, hot_port[below(16)], 8'd17,
+                     16'(1 + below(3)), 32'(below(100)));
+  endfunction
+
+  function automatic logic [255:0] population_query();
+    int f;
+    int level;
+    logic [255:0] beat;
+    f = below(flow_count);
+    level = below(4);
+    beat = flow_beat(flow_domain[f], flow_source[f], flow_destination[f], 16'h0, flow_port[f],
+                     flow_protocol[f], 16'h1, 32'h0);
+    return query_beat(flow_key(beat, level, gen_src_prefix, gen_dst_prefix), 2'(level), take_tag());
+  endfunction
+
+  function automatic logic [255:0] random_read();
+    int pick;
+    pick = below(10);
+    if (pick < 4) return read_beat(16'h1000 + 16'(below(128)), take_tag());
+    if (pick < 8) return read_beat(16'(below(24)), take_tag());
+    return read_beat(16'(random32()), take_tag());
+  endfunction
+
+  // Records only while a mark is unplaced, so that the mark's place follows
+  // from the drained packet counts.
+  function automatic logic [255:0] mixed_item(bit others);
+    int pick;
+    pick = below(100);
+    if (!others || sb.unresolved()) pick = pick % 75;
+    if (pick < 55) return population_record();
+    if (pick < 62) return fresh_record();
+    if (pick < 70) return hot_record();
+    if (pick < 72) return {4'(5 + below(11)), 252'(random32())};
+    if (pick < 75) return flow_beat(16'h0, random32(), random32(), 16'h0, 16'h0, 8'h0, 16'h0, random32());
+    if (pick < 86) return population_query();
+    if (pick < 90) return query_beat({16'h0077, 8'd17, 8'h00, hot_port[below(16)]}, 2'd2, take_tag());
+    return random_read();
+  endfunction
+
+  always @(posedge clk) begin
+    if (feeding && send_q.size() < 4) begin
+      case (feed_kind)
+        0: send_q.push_back(population_record());
+        1: send_q.push_back(mixed_item(1'b1));
+        default: send_q.push_back(mixed_item(1'b0));
+      endcase
+    end
+  end
+
+  task automatic feed(int kind, int cycles);
+    feed_kind = kind;
+    feeding = 1'b1;
+    wait_cycles(cycles);
+    feeding = 1'b0;
+  endtask
+
+  task automatic write_config(logic [15:0] address, logic [31:0] data);
+    send(write_beat(address, data));
+  endtask
+
+  // Staged settings, applied by a quiet mark.
+  task automatic new_settings(logic [5:0] src, logic [5:0] dst, logic [15:0] seed);
+    write_config(16'h0000, 32'(src) | (32'(below(4)) << 6));
+    write_config(16'h0001, 32'(dst));
+    write_config(16'h0002, 32'(seed) | (random32() << 16));
+    read_all_registers();
+    tick_known(take_interval());
+    gen_src_prefix = src;
+    gen_dst_prefix = dst;
+    make_hot_ports(seed);
+  endtask
+
+  // START
+  task automatic power_on();
+    rst_n = 1'b0;
+    ts_rst_n = 1'b0;
+    wait_cycles(8);
+    #(period_ns * 0.3);
+    ts_rst_n = 1'b1;
+    rst_n = 1'b1;
+    ports_open();
+    ready_mode = READY_ALWAYS;
+    make_hot_ports(16'h0);
+  endtask
+
+  task automatic finish();
+    quiet();
+    if (!sb.idle()) sb.report_open();
+    if (fae_tb_pkg::errors == 0) begin
+      $display("checked %0d export beats, %0d interval ends, %0d spills in %0d cycles", sb.beats_seen,
+               sb.ends_matched, sb.spills_seen, cycle);
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL");
+    end
+    $finish;
+  endtask
+
+  // TEST: SUSTAINED UNIFORM WORKLOAD
+  task automatic test_workload();
+    longint start_cycle;
+    longint start_transfers;
+    real rate;
+    make_flows(224, 16'h0010);
+    tick_known(take_interval());
+    feeding = 1'b1;
+    feed_kind = 0;
+    wait_cycles(500);
+    start_cycle = cycle;
+    start_transfers = transfers;
+    wait_cycles(2500);
+    tick_load(take_interval());
+    wait_cycles(3000);
+    tick_load(take_interval());
+    wait_cycles(2500);
+    rate = real'(transfers - start_transfers) / real'(cycle - start_cycle);
+    feeding = 1'b0;
+    $display("FIGURE uniform_records_per_cycle %0.4f", rate);
+    if (rate < 0.8) bench_error($sformatf("uniform workload takes %0.4f records a cycle, below 0.8", rate));
+    quiet();
+    tick_known(take_interval());
+    read_all_registers();
+  endtask
+
+  // TEST: CORE RESET ALONE
+  task automatic test_reset_core();
+    make_flows(64, 16'h0020);
+    write_config(16'h0000, 32'd20);
+    write_config(16'h0002, 32'h0000_5a5a);
+    tick_known(take_interval());
+    ready_mode = READY_RANDOM;
+    feed(1, 600);
+    tick_known(take_interval());
+    feed(2, 300);
+    gen_src_prefix = 6'd20;
+    make_hot_ports(16'h5a5a);
+
+    // reset in mid-traffic and mid-drain
+    feeding = 1'b1;
+    feed_kind = 2;
+    core_reset(6);
+    ports_open();
+    wait_cycles(300);
+    gen_src_prefix = 6'd32;
+    make_hot_ports(16'h0);
+    feed_kind = 1;
+    wait_cycles(300);
+    feeding = 1'b0;
+    read_all_registers();
+    quiet();
+    tick_known(take_interval());
+    quiet();
+
+    // a tick whose request is up while the core is in reset is delivered,
+    // one that the core acknowledged before its reset is lost
+    for (int variant = 0; variant < 2; variant++) begin
+      logic [31:0] interval;
+      feeding = 1'b1;
+      feed_kind = 2;
+      wait_cycles(200);
+      interval = take_interval();
+      sb.note_tick(interval);
+      fork
+        drive_tick(interval);
+        begin
+          @(negedge ts_clk);
+          #(variant == 0 ? 1.2 : 33.2);
+          rst_n = 1'b0;
+        end
+      join
+      wait_cycles(variant == 0 ? 5 : 1);
+      while (!rst_n && reset_edges < 5) @(posedge clk);
+      #(period_ns * 0.45);
+      rst_n = 1'b1;
+      @(posedge clk);
+      if (variant == 0) sb.mark_pending(interval, 1'b1, 0);
+      ports_open();
+      wait_cycles(400);
+      feeding = 1'b0;
+      quiet();
+    end
+
+    // tick while the core is held in reset
+    core_reset_with_tick();
+    tick_known(take_interval());
+  endtask
+
+  task automatic core_reset_with_tick();
+    logic [31:0] interval;
+    feeding = 1'b1;
+    feed_kind = 0;
+    wait_cycles(100);
+    @(posedge clk);
+    #(period_ns * 0.3);
+    rst_n = 1'b0;
+    wait_cycles(10);
+    interval = take_interval();
+    sb.note_tick(interval);
+    drive_tick(interval);
+    wait_cycles(20);
+    #(period_ns * 0.45);
+    rst_n = 1'b1;
+    @(posedge clk);
+    sb.mark_pending(interval, 1'b1, 0);
+    ports_open();
+    wait_cycles(300);
+    feeding = 1'b0;
+    quiet();
+  endtask
+
+  // TEST: TIME-SYNC RESET ALONE
+  // Edges count from the first ts_clk edge with ts_rst_n low. Ticks from
+  // edge 3 to the second edge with ts_rst_n high are lost; the third such
+  // edge delivers.
+  task automatic test_reset_ts();
+    logic [31:0] interval;
+    logic [31:0] value;
+    make_flows(128, 16'h0030);
+    tick_known(take_interval());
+    feed(0, 300);
+    quiet();
+    feeding = 1'b1;
+    feed_kind = 0;
+    wait_cycles(200);
+
+    // a tick before the reset is delivered, ticks inside it are lost
+    tick_load(take_interval());
+    repeat (2) @(negedge ts_clk);
+    fork
+      ts_reset(4);
+      begin
+        repeat (3) @(posedge ts_clk);
+        drive_tick(take_interval());
+        @(posedge ts_clk);
+        @(posedge ts_clk);
+        drive_tick(take_interval());
+      end
+    join
+    while (sb.marks_open() != 0) @(posedge clk);
+    wait_cycles(40);
+    tick_load(take_interval());
+    wait_cycles(1500);
+    feeding = 1'b0;
+    quiet();
+
+    // a reset with no tick around it starts no interval end
+    ts_reset(6);
+    feed(0, 800);
+    quiet();
+    read_register(16'h0013, value);
+    read_register(16'h0012, value);
+    if (value != 32'd0) bench_error($sformatf("MERGED_TICKS %0d after the time-sync resets, expected 0", value));
+
+    // a tick at the first edge that delivers
+    @(negedge ts_clk);
+    interval = take_interval();
+    sb.note_tick(interval);
+    fork
+      ts_reset(3);
+      begin
+        repeat (6) @(posedge ts_clk);
+        drive_tick(interval);
+      end
+    join
+    wait_cycles(60);
+    sb.mark_known(interval, 0);
+    feed(1, 600);
+    quiet();
+
+    // a reset after the core took the end but before its mark went in,
+    // because spills held by export backpressure stall the ingress
+    tick_known(take_interval());
+    for (int n = 0; n < 14; n++)
+      send(flow_beat(16'h0077, 32'h0a000001, 32'h0b000001, 16'h1, hot_port[n], 8'd17, 16'h1, 32'h1));
+    drain_sends();
+    ready_mode = READY_LOW;
+    for (int n = 0; n < 80; n++)
+      send(flow_beat(16'h0077, 32'h0a000001, 32'h0b000001, 16'h1, hot_port[14], 8'd17, 16'h2, 32'h2));
+    wait_cycles(300);
+    if (rec_ready) bench_error("rec_ready high while spills wait for a stopped export");
+    tick_load(take_interval());
+    ts_reset(3);
+    wait_cycles(100);
+    ready_mode = READY_ALWAYS;
+    feed(0, 1500);
+    quiet();
+    tick_known(take_interval());
+  endtask
+
+  // TEST: EXPORT BACKPRESSURE
+  task automatic test_backpressure();
+    make_flows(96, 16'h0040);
+    tick_known(take_interval());
+    for (int phase = 0; phase < 3; phase++) begin
+      ready_mode = READY_RANDOM;
+      ready_percent = 15 + 30 * phase;
+      feed(1, 900);
+      quiet();
+      tick_known(take_interval());
+    end
+
+    // long stretches with exp_ready low
+    ready_mode = READY_BURSTS;
+    feed(1, 1500);
+    ready_mode = READY_LOW;
+    feed(1, 1200);
+    if (rec_ready) bench_error("rec_ready high after a long stretch of exp_ready low");
+    ready_mode = READY_ALWAYS;
+    quiet();
+    tick_known(take_interval());
+    read_all_registers();
+  endtask
+
+  // TEST: INTERVAL ENDS
+  task automatic test_intervals();
+    logic [31:0] first;
+    logic [31:0] value;
+    logic [31:0] waits [BANKS];
+    make_flows(160, 16'h0050);
+    tick_known(take_interval());
+
+    // under load
+    feeding = 1'b1;
+    feed_kind = 0;
+    for (int n = 0; n < 2; n++) begin
+      wait_cycles(300);
+      tick_load(take_interval());
+      wait_cycles(900);
+    end
+    feeding = 1'b0;
+    quiet();
+
+    // back to back, two and one ts_clk cycles apart
+    for (int spacing = 2; spacing >= 1; spacing--) begin
+      first = take_interval();
+      tick_known_pair(first, spacing);
+      feed(0, 200);
+      quiet();
+      tick_known(take_interval(), 1);
+      quiet();
+    end
+    read_register(16'h0012, value);
+    if (value != 32'd2) bench_error($sformatf("MERGED_TICKS %0d, expected 2", value));
+
+    // a mark while the previous drain runs, with one bank's drain far
+    // behind the others, so that their bank-done beats of the next table
+    // reach the merger before this table's interval end
+    for (int b = 0; b < BANKS; b++) read_register(16'h1004 + 16'(16 * b), waits[b]);
+    quiet();
+    for (int n = 0; n < 300; n++) send(bank_record(0));
+    feed(0, 200);
+    ready_mode = READY_RANDOM;
+    ready_percent = 20;
+    tick_known(take_interval());
+    wait_cycles(100);
+    first = take_interval();
+    sb.note_tick(first);
+    drive_tick(first);
+    wait_cycles(60);
+    sb.mark_known(first, 0);
+    wait_cycles(1500);
+    ready_mode = READY_ALWAYS;
+    quiet();
+    for (int b = 0; b < BANKS; b++) begin
+      read_register(16'h1004 + 16'(16 * b), value);
+      if (value != waits[b] + 1) bench_error($sformatf("BANK_MARK_WAITS of bank %0d is %0d, expected %0d", b, value, waits[b] + 1));
+    end
+
+    // ticks under long backpressure
+    read_register(16'h0013, first);
+    ready_mode = READY_LOW;
+    feeding = 1'b1;
+    feed_kind = 0;
+    for (int n = 0; n < 4; n++) begin
+      wait_cycles(150);
+      tick_load(take_interval(), 1'b0, 2);
+    end
+    wait_cycles(1000);
+    ready_mode = READY_ALWAYS;
+    wait_cycles(1000);
+    feeding = 1'b0;
+    wait_cycles(3000);
+    sb.drop_unresolved();
+    quiet();
+    tick_known(take_interval(), 2);
+    quiet();
+    read_register(16'h0013, value);
+    read_register(16'h0012, waits[0]);
+    if (value - first + waits[0] - 2 != 5)
+      bench_error($sformatf("%0d marks and %0d merged ticks for 5 ticks", value - first, waits[0] - 2));
+  endtask
+
+  task automatic tick_known_pair(logic [31:0] first, int spacing);
+    int guard;
+    drain_sends();
+    settle();
+    guard = 0;
+    while (sb.marks_open() != 0 && guard < 50000) begin
+      @(posedge clk);
+      guard++;
+    end
+    sb.note_tick(first);
+    sb.note_tick(first + 1);
+    @(negedge ts_clk);
+    ts_tick = 1'b1;
+    ts_interval_id = first;
+    @(negedge ts_clk);
+    if (spacing > 1) begin
+      ts_tick = 1'b0;
+      repeat (spacing - 1) @(negedge ts_clk);
+      ts_tick = 1'b1;
+    end
+    ts_interval_id = first + 1;
+    @(negedge ts_clk);
+    ts_tick = 1'b0;
+    next_interval = first + 1;
+    wait_cycles(80);
+    sb.mark_known(first, 0);
+  endtask
+
+  // TEST: MIXED TRAFFIC AND SETTINGS
+  task automatic test_mixed();
+    make_flows(200, 16'h0060);
+    new_settings(6'd24, 6'd16, 16'h1234);
+    for (int phase = 0; phase < 4; phase++) begin
+      ready_mode = phase == 2 ? READY_BURSTS : READY_RANDOM;
+      ready_percent = 60 + 10 * phase;
+      valid_percent = 70 + 10 * phase;
+      feed(1, 800);
+      quiet();
+      case (phase)
+        0: new_settings(6'd0, 6'd40, 16'hffff);
+        1: new_settings(6'd31, 6'd1, 16'h0031);
+        2: new_settings(6'd8, 6'd63, 16'h8000);
+        default: new_settings(6'd32, 6'd32, 16'h0);
+      endcase
+    end
+    valid_percent = 100;
+  endtask
+
+  // TESTS FROM CASE FILES
+  localparam int CASE_LINES = 16384;
+
+  logic [271:0] case_memory [CASE_LINES];
+  logic [255:0] file_beats [$];
+  bit           file_cam [$];
+
+  // Compare one kind of beat of one bank; runs of CAM entries in any order.
+  function automatic void compare_lists(string what, logic [255:0] expected [$], bit cam [$], logic [255:0] seen [$]);
+    int i;
+    int j;
+    logic [255:0] left [$];
+    logic [255:0] right [$];
+    if (expected.size() != seen.size()) begin
+      bench_error($sformatf("%s: %0d beats seen, the model expects %0d", what, seen.size(), expected.size()));
+      return;
+    end
+    i = 0;
+    while (i < expected.size()) begin
+      if (!cam[i]) begin
+        if (expected[i] != seen[i]) bench_error($sformatf("%s beat %0d: %h, the model expects %h", what, i, seen[i], expected[i]));
+        i++;
+      end else begin
+        left.delete();
+        right.delete();
+        for (j = i; j < expected.size() && cam[j]; j++) begin
+          left.push_back(expected[j]);
+          right.push_back(seen[j]);
+        end
+        left.sort();
+        right.sort();
+        foreach (left[k]) begin
+          if (left[k] != right[k]) begin
+            bench_error($sformatf("%s, unordered beats %0d..%0d: %h where the model has %h", what, i, j - 1, right[k], left[k]));
+            break;
+          end
+        end
+        i = j;
+      end
+    end
+  endfunction
+
+  function automatic int beat_class(logic [255:0] beat);
+    case (beat[183:181])
+      3'd1: return int'(beat[178:176]);
+      3'd2, 3'd3: return 8 + int'(beat[178:176]);
+      3'd4: return 16;
+      default: return 17;
+    endcase
+  endfunction
+
+  function automatic void compare_case();
+    logic [255:0] expected [$];
+    logic [255:0] seen [$];
+    bit cam [$];
+    for (int group = 0; group < 18; group++) begin
+      expected.delete();
+      seen.delete();
+      cam.delete();
+      foreach (file_beats[i]) begin
+        if (beat_class(file_beats[i]) == group) begin
+          expected.push_back(file_beats[i]);
+          cam.push_back(file_cam[i] || group == 16);
+        end
+      end
+      foreach (case_seen[i]) if (beat_class(case_seen[i]) == group) seen.push_back(case_seen[i]);
+      compare_lists(group < 8 ? $sformatf("aggregates of bank %0d", group) :
+                    group < 16 ? $sformatf("spills and responses of bank %0d", group - 8) :
+                    group == 16 ? "read responses" : "interval ends", expected, cam, seen);
+    end
+    file_beats.delete();
+    file_cam.delete();
+    case_seen.delete();
+  endfunction
+
+  task automatic run_case(string name);
+    logic [15:0] command;
+    logic [255:0] payload;
+    int count;
+    for (int i = 0; i < CASE_LINES; i++) case_memory[i] = '1;
+    $readmemh({"tests/cases/", name, ".hex"}, case_memory);
+    if (case_memory[0] == '1) begin
+      bench_error({"case file tests/cases/", name, ".hex is missing or empty"});
+      return;
+    end
+    case_logging = 1'b1;
+    case_seen.delete();
+    for (int line = 0; line < CASE_LINES; line++) begin
+      command = case_memory[line][271:256];
+      payload = case_memory[line][255:0];
+      case (command[7:0])
+        8'h00: begin
+          case_logging = 1'b0;
+          return;
+        end
+        8'h01: send(payload);
+        8'h02: begin
+          count = int'(payload[31:0]);
+          drain_sends();
+          watch_count = transfers + 1;
+          for (int n = 0; n < count; n++) send(last_sent);
+          drain_sends();
+          if (payload[32]) begin
+            $display("FIGURE repeat_records_per_cycle %0.4f", real'(count) / real'(last_transfer - watch_cycle + 1));
+            if (last_transfer - watch_cycle + 1 != count)
+              bench_error($sformatf("%0d repeated records took %0d cycles", count, last_transfer - watch_cycle + 1));
+          end
+        end
+        8'h03: begin
+          drain_sends();
+          wait_cycles(int'(payload[31:0]));
+        end
+        8'h04: tick_known(payload[31:0], int'(payload[32]));
+        8'h05: quiet();
+        8'h06: begin
+          file_beats.push_back(payload);
+          file_cam.push_back(command[8]);
+        end
+        8'h07: compare_case();
+        8'h08: begin
+          drain_sends();
+          if (sb.ends_matched < payload[31:0])
+            bench_error($sformatf("%0d interval ends seen, %0d expected by now", sb.ends_matched, payload[31:0]));
+        end
+        8'h09: ready_mode = int'(payload[1:0]);
+        default: begin
+          bench_error($sformatf("case line %0d: command %h", line + 1, command));
+          return;
+        end
+      endcase
+      if (command[7:0] == 8'h01) last_sent = payload;
+    end
+    bench_error("case file has no end command");
+  endtask
+
+  // TEST SELECTION
+  initial begin
+    string test;
+    int seed;
+    if (!$value$plusargs("test=%s", test)) test = "workload";
+    if ($value$plusargs("seed=%d", seed)) random_state ^= 64'(seed) * 64'h2545f4914f6cdd1d;
+    void'($value$plusargs("max_errors=%d", max_errors));
+    sb.verbose = $test$plusargs("verbose");
+    for (int n = 0; n < test.len(); n++) random_state = random_state * 64'd31 + 64'(test[n]);
+    if (random_state == 0) random_state = 1;
+    power_on();
+    case (test)
+      "workload":     test_workload();
+      "reset_core":   test_reset_core();
+      "reset_ts":     test_reset_ts();
+      "backpressure": test_backpressure();
+      "intervals":    test_intervals();
+      "mixed":        test_mixed();
+      "alloc", "spill", "query", "config", "drops", "repeat": run_case(test);
+      default: bench_error({"unknown test ", test});
+    endcase
+    finish();
+  end
+
+endmodule
