@@ -299,13 +299,13 @@ Export beats
      - the accumulating table's
      - source bank
      - request's
-     - the entry; counts are zero on a miss
+     - the entry, or on a miss the request's key and level with zero counts
    * - 4
      - read response
      - the accumulating table's
      - bank, or 0 for a top register
      - request's
-     - [47:32] address, [31:0] data
+     - [47:32] address, [31:0] data, the rest zero
    * - 5
      - interval end
      - the drained table's
@@ -413,9 +413,10 @@ cleared only by ``rst_n``.
      - 0
      - Queries answered by bank ``b``
 
-A read of a top register is answered by the top. A read of a bank register
-travels to that bank as an access, in stream order with its updates, and is
-answered from the bank's export queue.
+A read of a top register is answered by the top. A read of an address in a
+bank's page (0x1000 + 16b to 0x100F + 16b) travels to bank ``b`` as an
+access, in stream order with its updates, and is answered from that bank's
+export queue with bank ``b`` in the beat, data zero for an unused index.
 
 Partition ports
 ---------------
@@ -571,7 +572,7 @@ The cases below follow from that and from the bank pipeline.
        bank. Spills and responses of the new table may pass it.
 
 An interval end is pending from the tick until its mark has been inserted and
-the previous table's interval-end beat has gone out.
+the drain started by the mark before it has sent its interval-end beat.
 
 Resets
 ------

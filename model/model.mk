@@ -1,6 +1,4 @@
-# Murphi models of the bank pipeline and the credit and mark protocol, run outside CI.
-# Included by the top Makefile; standalone: make -f model/model.mk model
-
+# MURPHI MODELS
 MODEL_DIR     := build/model
 MODEL_SOURCES := model/murphi/bank_pipeline.m model/murphi/credit_mark.m
 MODEL_FAULTS  := $(sort $(wildcard tests/faults/murphi_*.patch))
@@ -34,9 +32,9 @@ $(MODEL_DIR)/%.pass: $(MODEL_DIR)/%
 # Each patch breaks one rule on purpose. Its second line names the error that the verifier must report.
 $(MODEL_DIR)/%.caught: tests/faults/%.patch $(MODEL_SOURCES)
 	@mkdir -p $(MODEL_DIR)/faults
-	base=$$(sed -n 's/^+++ b\/\([^ \t]*\).*/\1/p' $< | head -n 1); \
+	@base=$$(sed -n 's/^+++ b\/\([^ \t]*\).*/\1/p' $< | head -n 1); \
 	expect=$$(sed -n '2s/^expected: //p' $<); \
-	patch -s -o $(MODEL_DIR)/faults/$*.m $$base < $< && \
+	patch -s -o - $$base < $< > $(MODEL_DIR)/faults/$*.m && \
 	$(RUMUR) --threads $(MODEL_THREADS) --output $(MODEL_DIR)/faults/$*.c $(MODEL_DIR)/faults/$*.m && \
 	$(MODEL_CC) -O2 -mcx16 -o $(MODEL_DIR)/faults/$* $(MODEL_DIR)/faults/$*.c -lpthread && \
 	if timeout $(MODEL_TIMEOUT) $(MODEL_DIR)/faults/$* > $(MODEL_DIR)/faults/$*.log 2>&1; then \

@@ -8,7 +8,6 @@ const
   SEQS: 4;                  -- tables alive at once, with one to spare
   OUTSTANDING_MARKS: 1;     -- earlier marks allowed when an end is taken
   BLOCK_AFTER_DONE: true;   -- merger takes nothing from a done bank until the end beat
-  CHECK_INTERFACE_PENDING: false;
   TICKS: 4;                 -- ticks in one run
 
 type
@@ -180,9 +179,9 @@ begin
   return false;
 end;
 
-function interface_pending(): boolean;
+-- An end is pending from its tick until its mark is in and the drain started by the mark before it has sent its end beat.
+function end_pending(): boolean;
 begin
-  -- an end is pending from its tick until its mark is in and the table before the one it closes has its end beat
   return ts_state != TS_IDLE | pending_mark.valid | marks_open > 1;
 end;
 
@@ -195,9 +194,7 @@ begin
   ticks_left := ticks_left - 1;
   if ts_state = TS_IDLE & !ts_ack_seen then
     ts_next_id := (ts_next_id + 1) % IDS;
-    if CHECK_INTERFACE_PENDING then
-      assert !interface_pending() "tick starts an end while the interface calls one pending";
-    end;
+    assert !end_pending() "tick starts an end while another is pending";
     ts_id := ts_next_id;
     ts_merged := ts_merged_since;
     ts_merged_since := false;
@@ -208,9 +205,7 @@ begin
     ghost_merged[ghost_open_seq] := false;
     ghost_unknown[ghost_open_seq] := false;
   else
-    if CHECK_INTERFACE_PENDING then
-      assert interface_pending() "tick merged while the interface calls no end pending";
-    end;
+    assert end_pending() "tick merged while no end is pending";
     ts_merged_since := true;
     ghost_merged[ghost_open_seq] := true;
   end;
@@ -263,8 +258,9 @@ begin
   pending_mark.seq := next_seq;
 end;
 
+-- Holding the acknowledge keeps the time-sync side merging ticks until the end stops pending.
 rule "core releases acknowledge"
-  !core_request_seen & core_ack
+  !core_request_seen & core_ack & !pending_mark.valid & marks_open <= OUTSTANDING_MARKS
 ==>
 begin
   core_ack := false;
