@@ -56,7 +56,7 @@ $(eval $(call openroad_stage,floorplan,floorplan,2_1_floorplan,1_synth.v,\
 $(eval $(call openroad_stage,pdn,pdn,2_2_pdn,2_1_floorplan.odb,\
   $(SETTINGS):POWER\ GRID $(SDC)))
 $(eval $(call openroad_stage,global_place,global_place,3_1_global_place,2_2_pdn.odb,\
-  $(SETTINGS):PLACEMENT $(SETTINGS):PINS $(SETTINGS):SCAN flow/pins.tcl $(SDC)))
+  $(SETTINGS):ROUTING $(SETTINGS):PLACEMENT $(SETTINGS):PINS $(SETTINGS):SCAN flow/pins.tcl $(SDC)))
 $(eval $(call openroad_stage,resize,resize,3_2_resize,3_1_global_place.odb,\
   $(SETTINGS):REPAIR $(SDC)))
 $(eval $(call openroad_stage,place,detail_place,3_place,3_2_resize.odb,$(SDC)))
@@ -81,9 +81,17 @@ clean:
 	rm -rf $(BUILD)
 
 # MODEL CHECKS
+ifneq ($(wildcard model/model.mk),)
+include model/model.mk
+else ifneq ($(wildcard model/Makefile),)
 model:
-	@if [ -f model/Makefile ]; then $(MAKE) -C model; \
-	elif [ -f model/model.mk ]; then $(MAKE) -f model/model.mk model; \
-	else echo "model: neither model/Makefile nor model/model.mk exists" >&2; exit 1; fi
+	$(MAKE) -C model
+else
+model:
+	@echo "model: neither model/model.mk nor model/Makefile exists" >&2; exit 1
+endif
+
+# CONTINUOUS INTEGRATION
+-include ci.mk
 
 FORCE:

@@ -23,8 +23,8 @@ set target_util_pct   53.0
 set routed_util_tol   1.0
 set growth_allowance  1.24
 set max_chain_flops   1000
-set bank_chains       8
-set top_clk_chains    8
+set bank_chains       12
+set top_clk_chains    10
 set sram_channel_um   20.0
 set channel_tol_um    0.5
 set clock_pin_tol_um  2.0
@@ -309,10 +309,11 @@ verdict [expr {$unplaced == 0}] pins/placed "$unplaced pins without a shape"
 verdict [expr {$misplaced == 0}] pins/sides "$misplaced pins off their side"
 
 # SCAN CHAINS
-# Follows each chain from its scan_in port through scan flops, buffers and inverters to a scan_out port.
-proc chain_next {net visited_name} {
-  upvar $visited_name visited
-  set found {}
+# Follows each chain from its scan_in port. On each net the one scan input (SI) is the next
+# link; only a net with no scan input is followed through a buffer or inverter.
+proc chain_next {net} {
+  set flops {}
+  set passes {}
   foreach iterm [$net getITerms] {
     if {![$iterm isInputSignal]} {
       continue
@@ -321,12 +322,52 @@ proc chain_next {net visited_name} {
     set master [[$inst getMaster] getName]
     set pin [[$iterm getMTerm] getName]
     if {[string match "SDF*" $master] && $pin eq "SI"} {
-      lappend found [list flop $inst]
+      lappend flops $inst
     } elseif {[string match "BUF*" $master] || [string match "INV*" $master] || [string match "HB*" $master]} {
-      lappend found [list pass $inst]
+      lappend passes $inst
     }
   }
-  return $found
+  if {[llength $flops] == 1} {
+    return [list flop [lindex $flops 0]]
+  }
+  # A buffer or inverter continues the chain when a few more of them lead to a scan input or a scan output.
+  set continuing {}
+  foreach pass $passes {
+    if {[leads_on [output_net $pass] 4]} {
+      lappend continuing $pass
+    }
+  }
+  if {[llength $flops] == 0 && [llength $continuing] == 1} {
+    return [list pass [lindex $continuing 0]]
+  }
+  return {}
+}
+
+proc leads_on {net depth} {
+  if {$net eq "NULL" || $depth == 0} {
+    return 0
+  }
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getIoType] eq "OUTPUT" && [string match "scan_out*" [$bterm getName]]} {
+      return 1
+    }
+  }
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[[$iterm getMTerm] getName] eq "SI"} {
+      return 1
+    }
+    if {[string match "BUF*" $master] || [string match "INV*" $master] || [string match "HB*" $master]} {
+      if {[leads_on [output_net $inst] [expr {$depth - 1}]]} {
+        return 1
+      }
+    }
+  }
+  return 0
 }
 
 proc output_net {inst} {
@@ -343,7 +384,7 @@ if {$level eq "fae_bank"} {
   set first_chain 0
 } else {
   set chains [expr {$top_clk_chains + 1}]
-  set first_chain 64
+  set first_chain [expr {8 * $bank_chains}]
 }
 set on_chain {}
 for {set chain $first_chain} {$chain < $first_chain + $chains} {incr chain} {
@@ -367,11 +408,11 @@ for {set chain $first_chain} {$chain < $first_chain + $chains} {incr chain} {
     if {$end ne ""} {
       break
     }
-    set next [chain_next $net visited]
-    if {[llength $next] != 1} {
+    set next [chain_next $net]
+    if {$next eq ""} {
       break
     }
-    lassign [lindex $next 0] kind inst
+    lassign $next kind inst
     if {[info exists visited([$inst getName])]} {
       break
     }
@@ -386,13 +427,32 @@ for {set chain $first_chain} {$chain < $first_chain + $chains} {incr chain} {
   verdict $ok chains/$chain "$flops flops, ends at [expr {$end eq {} ? {nothing} : $end}]"
 }
 
-# Every flop is a scan flop on a chain, except the synchronizers' flops, which stay off the chains.
+# Every flop is a scan flop on a chain, except the synchronizer stages that synthesis
+# listed, which stay plain flops off the chains.
+set synchronizer_file [file join [file dirname $odb_file] 1_synth.synchronizers]
+set synchronizers {}
+if {[file exists $synchronizer_file]} {
+  set fp [open $synchronizer_file]
+  foreach line [split [read $fp] "\n"] {
+    set line [string trim $line]
+    if {$line ne ""} {
+      regsub {^[^/]*/} $line {} line
+      regsub {\$_DFF.*$} $line {} line
+      dict set synchronizers $line 1
+    }
+  }
+  close $fp
+  verdict 1 chains/synchronizers "[dict size $synchronizers] synchronizer flops listed"
+} else {
+  verdict 0 chains/synchronizers "no $synchronizer_file"
+}
 set off_chain 0
 set plain_flops 0
+set synchronizer_scan 0
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
   set name [$inst getName]
-  set synchronizer [string match "*sync*stage*" $name]
+  set synchronizer [dict exists $synchronizers $name]
   if {[string match "DFF*" $master]} {
     if {!$synchronizer} {
       incr plain_flops
@@ -402,7 +462,7 @@ foreach inst [$block getInsts] {
     }
   } elseif {[string match "SDF*" $master]} {
     if {$synchronizer} {
-      incr off_chain
+      incr synchronizer_scan
       puts "info  synchronizer flop $name is a scan flop"
     } elseif {![dict exists $on_chain $name]} {
       incr off_chain
@@ -413,6 +473,7 @@ foreach inst [$block getInsts] {
   }
 }
 verdict [expr {$plain_flops == 0}] chains/plain "$plain_flops flops without scan"
+verdict [expr {$synchronizer_scan == 0}] chains/synchronizer_scan "$synchronizer_scan synchronizer flops made scan flops"
 verdict [expr {$off_chain == 0}] chains/coverage "$off_chain scan flops off the chains"
 
 puts "floorplan rules: $checked checked, $failures failed"

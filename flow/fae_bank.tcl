@@ -9,7 +9,9 @@ set synchronizer_source fae_sync.sv
 set blackbox_modules {}
 
 # FLOORPLAN
-set die_size {150.0 126.0}
+# The first outline of 150 x 126 um placed at 59.6%. 156 x 132 keeps the 2:1 top with a
+# 60 um spine (width = height + 24) and places near 52%, leaving room for the tree and hold buffers.
+set die_size {156.0 132.0}
 set core_margin 1.08
 
 # The four table SRAMs sit along the north edge in two mirrored pairs. Each pair holds
@@ -17,7 +19,7 @@ set core_margin 1.08
 # channel. Patterns match the SRAM instances from west to east.
 set sram_order {*u_sram_a0* *u_sram_b0* *u_sram_a1* *u_sram_b1*}
 set sram_channel 20.0
-set sram_halo 2.0
+set macro_halo_um 2.0
 
 # PINS
 # All signal pins are on the south edge, lanes west of the clock and the export
@@ -35,6 +37,11 @@ set strap6 {width 0.288 spacing 0.096 pitch 5.4 offset 0.513}
 
 # SCAN
 set scan_chain_limit 1000
+
+# ROUTING
+# Signals route on M2 to M6, and the supply pins are on M6.
+set min_routing_layer M2
+set max_routing_layer M6
 
 # PLACEMENT
 set place_density 0.60

@@ -83,7 +83,7 @@ source flow/pins.tcl
 
 # TAPS
 tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_cell \
-  -halo_width_x $sram_halo -halo_width_y $sram_halo
+  -halo_width_x $macro_halo_um -halo_width_y $macro_halo_um
 
 # SCAN FLOPS
 # Plain flops become their scan twins with the scan enable on SE, and are stitched

@@ -6,10 +6,11 @@ set block [ord::get_db_block]
 
 # GLOBAL PLACEMENT
 # A first pass without the ports places the logic, then the pins follow it and the
-# timing-driven pass places everything again.
+# timing- and routability-driven pass places everything again.
+set_routing_layers -signal $min_routing_layer-$max_routing_layer
 global_placement -skip_io -density $place_density
 source flow/pins.tcl
-global_placement -timing_driven -density $place_density
+global_placement -timing_driven -routability_driven -density $place_density
 
 # SCAN CHAINS
 # The flops are cut into vertical strips of equal count, one chain each. A chain

@@ -25,7 +25,7 @@ add_pdn_connect -grid core -layers {M5 M6}
 # SRAM GRID
 # The SRAMs' supply stripes run east-west on M4 and are joined to the M5 straps above.
 define_pdn_grid -name sram -voltage_domains CORE -macro -cells $sram_master \
-  -halo [lrepeat 4 $sram_halo]
+  -halo [lrepeat 4 $macro_halo_um]
 add_pdn_connect -grid sram -layers {M4 M5}
 
 pdngen

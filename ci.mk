@@ -1,0 +1,49 @@
+# CONTINUOUS INTEGRATION
+# Each step writes its verdict to build/ci/results; the summary line is read by the CI runner.
+CI_OUT := build/ci
+SIGNOFF_JOBS ?= 8
+
+.PHONY: ci ci-function-top ci-function-bank ci-place-bank ci-early-bank ci-early-top ci-floorplan ci-floorplan-fault
+
+ci:
+	@rm -rf $(CI_OUT)
+	@mkdir -p $(CI_OUT)
+	-@$(MAKE) --no-print-directory ci-function-top
+	-@$(MAKE) --no-print-directory ci-function-bank
+	-@$(MAKE) --no-print-directory ci-place-bank
+	-@$(MAKE) --no-print-directory ci-early-bank
+	-@$(MAKE) --no-print-directory ci-early-top
+	-@$(MAKE) --no-print-directory ci-floorplan
+	-@$(MAKE) --no-print-directory ci-floorplan-fault
+	@checks/ci_summary.sh $(CI_OUT)/results
+
+# Records a step's verdict: name, then the command.
+CI_STEP = checks/ci_step.sh $(CI_OUT)/results
+
+ci-function-top:
+	@$(CI_STEP) function-top signoff run signoff/fae_top.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,mutants --out $(CI_OUT)/fae_top-function
+
+ci-function-bank:
+	@$(CI_STEP) function-bank signoff run signoff/fae_bank.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,mutants --out $(CI_OUT)/fae_bank-function
+
+ci-place-bank:
+	@$(CI_STEP) place-bank $(MAKE) --no-print-directory global_place LEVEL=fae_bank
+
+ci-early-bank:
+	@$(CI_STEP) early-bank signoff run signoff/fae_bank.toml -j $(SIGNOFF_JOBS) --early build/fae_bank/3_1_global_place.odb --out $(CI_OUT)/fae_bank-early
+
+ci-early-top:
+	@$(CI_STEP) synth-top $(MAKE) --no-print-directory synth LEVEL=fae_top
+	@$(CI_STEP) early-top signoff run signoff/fae_top.toml -j $(SIGNOFF_JOBS) --early build/fae_top/1_synth.v --out $(CI_OUT)/fae_top-early
+
+ci-floorplan:
+	@$(CI_STEP) floorplan-rules env FAE_LEVEL=fae_bank FAE_STAGE=placed FAE_ODB=build/fae_bank/3_1_global_place.odb FAE_SETTINGS=flow/fae_bank.tcl \
+	  openroad -no_init -no_splash -exit checks/floorplan_rules.tcl
+
+# The rules check must fail on a database with one SRAM moved off its place.
+ci-floorplan-fault:
+	@$(CI_STEP) floorplan-fault-build env FAE_ODB=build/fae_bank/3_1_global_place.odb FAE_OUT=$(CI_OUT)/floorplan_fault.odb \
+	  openroad -no_init -no_splash -exit checks/faults/move_sram.tcl
+	@$(CI_STEP) floorplan-rules-fault checks/expect_failure.sh \
+	  env FAE_LEVEL=fae_bank FAE_STAGE=placed FAE_ODB=$(CI_OUT)/floorplan_fault.odb FAE_SETTINGS=flow/fae_bank.tcl \
+	  openroad -no_init -no_splash -exit checks/floorplan_rules.tcl
