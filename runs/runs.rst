@@ -1,0 +1,54 @@
+Runs
+====
+
+One row per run that decided something. Timing is at SS unless stated, in ps,
+with 30 ps setup uncertainty and 5% derate; hold is the worse of SS and FF.
+Area is cells and taps without SRAMs, in um2. Records are linked by name.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Commit
+     - Stage reached
+     - WNS
+     - TNS
+     - Hold WNS
+     - Overflow
+     - DRC
+     - Area
+     - Record
+   * - synth-cam-sweep
+     - fae_bank
+     - c3bf1b7
+     - synthesis
+     -
+     -
+     -
+     -
+     -
+     - 3,807 to 4,537
+     - bank_first_synthesis
+   * - place-150x126-cam12
+     - fae_bank
+     - c3bf1b7
+     - detailed placement
+     - -1.3
+     - -2.2
+     - +1.9
+     - not run
+     - not run
+     - 5,277
+     - bank_first_placement
+   * - place-150x126-cam8
+     - fae_bank
+     - c3bf1b7
+     - detailed placement
+     - -0.4
+     - -0.6
+     - +0.6
+     - not run
+     - not run
+     - 4,725
+     - bank_first_placement
