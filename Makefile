@@ -13,12 +13,12 @@ export RTL_FILES = $(RTL)
 # A stage reruns when its script, the kit file, its own sections of the level's
 # settings, the constraints or anything upstream changed in content.
 SETTINGS := flow/$(LEVEL).tcl
-SDC := $(wildcard constraints/$(LEVEL).*.sdc)
+SDC := $(wildcard constraints/$(LEVEL).func.sdc constraints/$(LEVEL).shift.sdc)
 OPENROAD := openroad -no_init -no_splash -exit
 STAMP := scripts/stamp.sh
 RUN := scripts/run_stage.sh
 
-.PHONY: all synth floorplan pdn global_place resize place report times clean model FORCE
+.PHONY: all synth views partition-views floorplan pdn global_place resize place report times clean model FORCE
 .DELETE_ON_ERROR:
 
 all: fae_bank-report fae_top-synth
@@ -39,10 +39,31 @@ $(BUILD)/1_synth.v: $(BUILD)/1_synth.stamp
 
 synth: $(BUILD)/1_synth.v
 
+# PARTITION VIEWS
+# The top reads each partition as its placed abstract and one timing model a corner.
+VIEW_CORNERS := slow typical fast
+
+$(BUILD)/views/views.stamp: $(BUILD)/3_place.stamp FORCE
+	@mkdir -p $(BUILD)/views
+	@$(STAMP) $@ $< flow/views.tcl flow/asap7.tcl constraints/$(LEVEL).views.sdc
+
+$(BUILD)/views/views.done: $(BUILD)/views/views.stamp $(BUILD)/3_place.odb
+	$(foreach corner,$(VIEW_CORNERS),CORNER=$(corner) $(RUN) $(BUILD)/logs/views_$(corner).log $(OPENROAD) flow/views.tcl &&) true
+	touch $@
+
+views: $(BUILD)/views/views.done
+
+ifeq ($(LEVEL),fae_top)
+PARTITION_VIEWS := build/fae_bank/views/fae_bank.lef $(foreach corner,$(VIEW_CORNERS),build/fae_bank/views/fae_bank_$(corner).lib)
+endif
+
+partition-views:
+	$(if $(PARTITION_VIEWS),$(MAKE) --no-print-directory views LEVEL=fae_bank,@true)
+
 # PLACEMENT STAGES
 # target, script, checkpoint, previous checkpoint, inputs beyond the script and the kit file
 define openroad_stage
-$(BUILD)/$(3).stamp: $(BUILD)/$(basename $(4)).stamp FORCE
+$(BUILD)/$(3).stamp: $(BUILD)/$(basename $(4)).stamp $(6) FORCE
 	@$(STAMP) $$@ $$< flow/$(2).tcl flow/asap7.tcl $(5) NUM_THREADS=$(NUM_THREADS)
 
 $(BUILD)/$(3).odb: $(BUILD)/$(3).stamp $(BUILD)/$(4)
@@ -52,7 +73,7 @@ $(1): $(BUILD)/$(3).odb
 endef
 
 $(eval $(call openroad_stage,floorplan,floorplan,2_1_floorplan,1_synth.v,\
-  $(SETTINGS):FLOORPLAN $(SETTINGS):PINS $(SETTINGS):SCAN flow/pins.tcl $(SDC)))
+  $(SETTINGS):FLOORPLAN $(SETTINGS):PINS $(SETTINGS):SCAN flow/pins.tcl $(SDC) $(PARTITION_VIEWS),partition-views))
 $(eval $(call openroad_stage,pdn,pdn,2_2_pdn,2_1_floorplan.odb,\
   $(SETTINGS):POWER\ GRID $(SDC)))
 $(eval $(call openroad_stage,global_place,global_place,3_1_global_place,2_2_pdn.odb,\
@@ -64,12 +85,13 @@ $(eval $(call openroad_stage,place,detail_place,3_place,3_2_resize.odb,$(SDC)))
 # REPORTS
 $(BUILD)/reports/3_place.stamp: $(BUILD)/3_place.stamp FORCE
 	@mkdir -p $(BUILD)/reports
-	@$(STAMP) $@ $< flow/report.tcl flow/asap7.tcl scripts/layout_image.py $(SETTINGS):REPORTS $(SDC) NUM_THREADS=$(NUM_THREADS)
+	@$(STAMP) $@ $< flow/report.tcl flow/asap7.tcl scripts/layout_image.py $(SETTINGS):REPORTS $(SDC) $(if $(PARTITION_VIEWS),flow/congestion.tcl) NUM_THREADS=$(NUM_THREADS)
 
 $(BUILD)/reports/3_place.done: $(BUILD)/reports/3_place.stamp $(BUILD)/3_place.odb
 	CHECKPOINT=3_place CORNER=slow $(RUN) $(BUILD)/logs/3_place_report_slow.log $(OPENROAD) flow/report.tcl
 	CHECKPOINT=3_place CORNER=fast $(RUN) $(BUILD)/logs/3_place_report_fast.log $(OPENROAD) flow/report.tcl
 	CHECKPOINT=3_place $(RUN) $(BUILD)/logs/3_place_image.log klayout -zz -r scripts/layout_image.py
+	$(if $(PARTITION_VIEWS),CHECKPOINT=3_place $(RUN) $(BUILD)/logs/3_place_congestion.log $(OPENROAD) flow/congestion.tcl)
 	touch $@
 
 report: $(BUILD)/reports/3_place.done

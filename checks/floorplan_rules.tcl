@@ -330,10 +330,10 @@ proc chain_next {net} {
   if {[llength $flops] == 1} {
     return [list flop [lindex $flops 0]]
   }
-  # A buffer or inverter continues the chain when a few more of them lead to a scan input or a scan output.
+  # A buffer or inverter continues the chain when up to eight more of them lead to a scan input or a scan output.
   set continuing {}
   foreach pass $passes {
-    if {[leads_on [output_net $pass] 4]} {
+    if {[leads_on [output_net $pass] 8]} {
       lappend continuing $pass
     }
   }
@@ -437,8 +437,7 @@ if {[file exists $synchronizer_file]} {
     set line [string trim $line]
     if {$line ne ""} {
       regsub {^[^/]*/} $line {} line
-      regsub {\$_DFF.*$} $line {} line
-      dict set synchronizers $line 1
+      dict set synchronizers [string map {\\ {}} $line] 1
     }
   }
   close $fp
@@ -452,7 +451,7 @@ set synchronizer_scan 0
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
   set name [$inst getName]
-  set synchronizer [dict exists $synchronizers $name]
+  set synchronizer [dict exists $synchronizers [string map {\\ {}} $name]]
   if {[string match "DFF*" $master]} {
     if {!$synchronizer} {
       incr plain_flops

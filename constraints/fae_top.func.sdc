@@ -60,8 +60,10 @@ set_input_delay {*}$outside -min 0 [get_ports exp_ready]
 set_input_delay {*}$ts_outside -max 3200 [get_ports {ts_tick ts_interval_id*}]
 set_input_delay {*}$ts_outside -min 0 [get_ports {ts_tick ts_interval_id*}]
 
-# The last chain shifts on ts_clk and the others on clk. Each side of a scan port
-# gets half of its clock period.
+# The last chain shifts on ts_clk and the others on clk. Scan data moves only in the
+# shift mode, where each side of a scan port gets half of the 10 ns period. Here
+# scan_en holds every scan input unselected, so the clk chain ports only keep a
+# 100 ps bound outside, and the partition chains run straight to their pins.
 set ts_chain [expr {[llength [get_ports scan_in*]] - 1}]
 set clk_scan_in {}
 set clk_scan_out {}
@@ -69,9 +71,9 @@ for {set chain 0} {$chain < $ts_chain} {incr chain} {
   lappend clk_scan_in [get_ports "scan_in\[$chain\]"]
   lappend clk_scan_out [get_ports "scan_out\[$chain\]"]
 }
-set_input_delay {*}$outside -max 500 $clk_scan_in
+set_input_delay {*}$outside -max 100 $clk_scan_in
 set_input_delay {*}$outside -min 0 $clk_scan_in
-set_output_delay {*}$outside -max 500 $clk_scan_out
+set_output_delay {*}$outside -max 100 $clk_scan_out
 set_output_delay {*}$outside -min 0 $clk_scan_out
 set_input_delay {*}$ts_outside -max 3200 [get_ports "scan_in\[$ts_chain\]"]
 set_input_delay {*}$ts_outside -min 0 [get_ports "scan_in\[$ts_chain\]"]

@@ -61,6 +61,9 @@ proc read_libraries {corner} {
   foreach lib [concat [cell_libraries $corner {L R SL}] $::macro_libs] {
     read_liberty $lib
   }
+  if {[info exists ::partition_libs]} {
+    read_liberty [dict get $::partition_libs $corner]
+  }
 }
 
 proc open_checkpoint {name corner {mode flow}} {

@@ -7,6 +7,10 @@ detailed_placement
 optimize_mirroring
 check_placement -verbose
 
+# SUPPLIES
+# The cells that repair added take their supply pins here.
+global_connect
+
 estimate_parasitics -placement
 report_worst_slack -max
 report_tns

@@ -6,3 +6,97 @@ set abc_delay_ps 800
 set prefix_adder kogge-stone
 set synchronizer_source fae_sync.sv
 set blackbox_modules {fae_bank}
+
+# FLOORPLAN
+# 6 um margins at the die edges, two rows of four 156 x 132 um partitions with 12 um
+# channels between the columns, and a 60 um spine between the rows.
+set die_size {672.0 336.0}
+set core_margin 1.08
+set edge_margin 6.0
+set column_channel 12.0
+set spine_height 60.0
+
+# Each partition is read as its placed abstract and one timing model a corner.
+set partition_master fae_bank
+set partition_views build/fae_bank/views
+lappend macro_lefs $partition_views/$partition_master.lef
+set partition_libs [dict create \
+  slow $partition_views/${partition_master}_slow.lib \
+  typical $partition_views/${partition_master}_typical.lib \
+  fast $partition_views/${partition_master}_fast.lib]
+
+# Column k holds banks k and k + 4. The south row is mirrored, so that the pin edge of
+# every partition faces the spine.
+set north_row {u_bank0 u_bank1 u_bank2 u_bank3}
+set south_row {u_bank4 u_bank5 u_bank6 u_bank7}
+
+# Cells keep 2 um from a partition, which leaves the pin edge free for pin access.
+# The partitions use M1 to M6, so the top crosses them on M7 only.
+set macro_halo_um 2.0
+set partition_layers {M1 M2 M3 M4 M5 M6}
+
+# PINS
+# The clock enters at the southwest corner and its trunk runs north in the west margin.
+# The record stream enters on the west edge and the export stream leaves on the east
+# edge, both within the spine's height. The other pins are on the south edge, west half.
+set pin_layer M5
+set stream_layers {M4 M6}
+set south_layers {M5 M7}
+set clock_port clk
+set clock_pin_x 3.0
+set west_pins {rec_*}
+set east_pins {exp_*}
+set south_pins {rst_n ts_* scan_*}
+
+# The south pins lie where their nets can climb to the spine beside rows, so that
+# repeaters can stand along them: the scan pins of partition columns 0 and 1 in the
+# channel between those columns, those of columns 2 and 3 in the west half of the middle
+# channel, and the others in the west margin beside the clock.
+set partition_chains 12
+set south_regions {margin {0 6} columns01 {162 174} columns23 {330 336}}
+
+# POWER GRID
+# M1 and M2 rails in the spine, channels and margins, M7 straps over everything that
+# join the rails and the partitions' M6 supply pins, and an M8 and M9 mesh above.
+set rail_width 0.018
+set strap7 {width 0.544 spacing 0.96 pitch 10.8 offset 2.0}
+set strap8 {width 1.6 spacing 22.4 pitch 48.0 offset 11.2}
+set strap9 {width 1.6 spacing 22.4 pitch 48.0 offset 11.2}
+# pdngen's default V6 and V8 arrays break the cut spacing rules of the kit.
+set cut_pitch6 {0.34 0.08}
+set cut_pitch8 0.114
+
+# Bumps feed the mesh where the M9 and M8 straps of one supply cross: VDD at the first
+# strap of each pair and VSS at the second, every 48 um in both directions.
+set bumps {}
+foreach {net shift} {VDD 0.0 VSS 24.0} {
+  for {set x [expr {$core_margin + [dict get $strap9 offset] + [dict get $strap9 width] / 2 + $shift}]} \
+      {$x < [lindex $die_size 0] - $core_margin} {set x [expr {$x + [dict get $strap9 pitch]}]} {
+    for {set y [expr {$core_margin + [dict get $strap8 offset] + [dict get $strap8 width] / 2 + $shift}]} \
+        {$y < [lindex $die_size 1] - $core_margin} {set y [expr {$y + [dict get $strap8 pitch]}]} {
+      lappend bumps [list $net [format %.3f $x] [format %.3f $y]]
+    }
+  }
+}
+
+# SCAN
+# Chains 0 to 95 are the partitions' own. The core flops form chains 96 to 105 and the
+# time-sync flops chain 106.
+set scan_chain_limit 1000
+set scan_domains {clk {96 105} ts_clk {106 106}}
+set scan_block 10
+
+# ROUTING
+# Signals route on M2 to M7, and M8 and M9 carry power only.
+set min_routing_layer M2
+set max_routing_layer M7
+
+# PLACEMENT
+set place_density 0.60
+
+# REPAIR
+set setup_margin_ps 0
+set slew_margin_pct 10
+
+# REPORTS
+set slvt_share_limit 0.28

@@ -29,15 +29,16 @@ name = ["ts_tick", "ts_interval_id*"]
 modes = ["func"]
 input_ns = [0.0, 3.2]
 
+# Scan data moves only in the shift mode; in func mode the ports keep a short bound.
 [[timing.port]]
 name = ["scan_in*"]
 modes = ["func"]
-input_ns = [0.0, 0.5]
+input_ns = [0.0, 0.1]
 
 [[timing.port]]
 name = ["scan_out*"]
 modes = ["func"]
-output_ns = [0.0, 0.5]
+output_ns = [0.0, 0.1]
 
 [[timing.port]]
 name = ["*"]
