@@ -82,6 +82,10 @@ module fae_tb;
   longint       watch_cycle = 0;
   logic [255:0] last_sent;
   int           feed_kind = 0;
+  bit           fair_window = 1'b0;
+  int           fair_beats [8];
+  int           fair_total = 0;
+  int           fair_idle = 0;
 
   // RANDOM NUMBERS
   function automatic logic [31:0] random32();
@@ -138,6 +142,14 @@ module fae_tb;
       if (exp_valid && exp_ready) begin
         sb.observe(exp_data);
         if (case_logging) case_seen.push_back(exp_data);
+      end
+      if (fair_window && exp_ready) begin
+        if (exp_valid && exp_data[183:181] == 3'd1) begin
+          fair_beats[exp_data[178:176]]++;
+          fair_total++;
+        end else begin
+          fair_idle++;
+        end
       end
       stalled = exp_valid && !exp_ready;
       stalled_data = exp_data;
@@ -395,7 +407,7 @@ module fae_tb;
   endfunction
 
   function automatic logic [255:0] fresh_record();
-    return flow_beat(16'h0055, random32(), random32(), 16'(random32()), 16'(random32()), 8'(random32()),
+    return flow_beat(16'h0055 | (16'(random32()) & 16'hff00), random32(), random32(), 16'(random32()), 16'(random32()), 8'(random32()),
                      16'(1 + below(4)), 32'(below(1500)));
   endfunction
 
@@ -575,7 +587,7 @@ module fae_tb;
       #(period_ns * 0.45);
       rst_n = 1'b1;
       @(posedge clk);
-      if (variant == 0) sb.mark_pending(interval, 1'b1, 0);
+      if (variant == 0) sb.mark_pending(interval, 1'b1, 0, 0);
       ports_open();
       wait_cycles(400);
       feeding = 1'b0;
@@ -603,7 +615,7 @@ module fae_tb;
     #(period_ns * 0.45);
     rst_n = 1'b1;
     @(posedge clk);
-    sb.mark_pending(interval, 1'b1, 0);
+    sb.mark_pending(interval, 1'b1, 0, 0);
     ports_open();
     wait_cycles(300);
     feeding = 1'b0;
@@ -711,6 +723,9 @@ module fae_tb;
     quiet();
     tick_known(take_interval());
     read_all_registers();
+    export_shares(8'hff, 640, 1024);
+    export_shares(8'h11, 160, 400);
+    export_shares(8'h22, 160, 400);
   endtask
 
   // TEST: INTERVAL ENDS
@@ -720,6 +735,33 @@ module fae_tb;
     logic [31:0] waits [BANKS];
     make_flows(160, 16'h0050);
     tick_known(take_interval());
+
+    // a mark while the previous drain runs, with one bank's drain far
+    // behind the others, so that their bank-done beats of the next table
+    // reach the merger before this table's interval end
+    case_name("T2 top_done_bank_next_interval");
+    for (int b = 0; b < BANKS; b++) read_register(16'h1004 + 16'(16 * b), waits[b]);
+    quiet();
+    for (int n = 0; n < 300; n++) send(bank_record(0));
+    feed(0, 200);
+    ready_mode = READY_RANDOM;
+    ready_percent = 20;
+    tick_known(take_interval());
+    wait_cycles(100);
+    first = take_interval();
+    sb.note_tick(first);
+    drive_tick(first);
+    wait_cycles(60);
+    sb.mark_known(first, 0, 1);
+    wait_cycles(1500);
+    ready_mode = READY_ALWAYS;
+    quiet();
+    for (int b = 0; b < BANKS; b++) begin
+      read_register(16'h1004 + 16'(16 * b), value);
+      if (value != waits[b] + 1) bench_error($sformatf("BANK_MARK_WAITS of bank %0d is %0d, expected %0d", b, value, waits[b] + 1));
+    end
+    read_all_registers();
+    quiet();
 
     // under load
     feeding = 1'b1;
@@ -744,29 +786,6 @@ module fae_tb;
     read_register(16'h0012, value);
     if (value != 32'd2) bench_error($sformatf("MERGED_TICKS %0d, expected 2", value));
 
-    // a mark while the previous drain runs, with one bank's drain far
-    // behind the others, so that their bank-done beats of the next table
-    // reach the merger before this table's interval end
-    for (int b = 0; b < BANKS; b++) read_register(16'h1004 + 16'(16 * b), waits[b]);
-    quiet();
-    for (int n = 0; n < 300; n++) send(bank_record(0));
-    feed(0, 200);
-    ready_mode = READY_RANDOM;
-    ready_percent = 20;
-    tick_known(take_interval());
-    wait_cycles(100);
-    first = take_interval();
-    sb.note_tick(first);
-    drive_tick(first);
-    wait_cycles(60);
-    sb.mark_known(first, 0);
-    wait_cycles(1500);
-    ready_mode = READY_ALWAYS;
-    quiet();
-    for (int b = 0; b < BANKS; b++) begin
-      read_register(16'h1004 + 16'(16 * b), value);
-      if (value != waits[b] + 1) bench_error($sformatf("BANK_MARK_WAITS of bank %0d is %0d, expected %0d", b, value, waits[b] + 1));
-    end
 
     // ticks under long backpressure
     read_register(16'h0013, first);
@@ -790,6 +809,7 @@ module fae_tb;
     read_register(16'h0012, waits[0]);
     if (value - first + waits[0] - 2 != 5)
       bench_error($sformatf("%0d marks and %0d merged ticks for 5 ticks", value - first, waits[0] - 2));
+    top_cases();
   endtask
 
   task automatic tick_known_pair(logic [31:0] first, int spacing);
@@ -818,6 +838,328 @@ module fae_tb;
     next_interval = first + 1;
     wait_cycles(80);
     sb.mark_known(first, 0);
+  endtask
+
+  // DIRECTED CASES
+  logic [15:0] set_ports [BANKS][16];
+  logic [31:0] set_source [BANKS];
+
+  function automatic void case_name(string name);
+    $display("case %s at cycle %0d", name, cycle);
+  endfunction
+
+  function automatic logic [47:0] port_key(logic [15:0] domain, logic [7:0] protocol, logic [15:0] port);
+    return {domain, protocol, 8'h00, port};
+  endfunction
+
+  // Sixteen ports whose level 2 keys share one set of the bank under the active seed.
+  function automatic void find_set_ports(int bank, logic [15:0] domain, logic [7:0] protocol);
+    logic [10:0] place;
+    logic [10:0] target;
+    int found;
+    found = 0;
+    for (int port = 0; port < 65536 && found < 16; port++) begin
+      place = fae_hash(2'd2, port_key(domain, protocol, 16'(port)), sb.active_seed);
+      if (found == 0 && int'(place[2:0]) == bank) target = place;
+      if (place == target && (found > 0 || int'(place[2:0]) == bank)) begin
+        set_ports[bank][found] = 16'(port);
+        found++;
+      end
+    end
+    if (found < 16) bench_error($sformatf("no set of bank %0d holds 16 ports", bank));
+  endfunction
+
+  function automatic logic [255:0] set_record(int bank, int index, logic [15:0] domain, logic [7:0] protocol,
+                                              logic [15:0] packets, logic [31:0] octets);
+    return flow_beat(domain, set_source[bank], 32'h0d000000 + 32'(bank), 16'h7, set_ports[bank][index],
+                     protocol, packets, octets);
+  endfunction
+
+  // A record whose four keys all fall in the banks of a mask.
+  function automatic logic [255:0] masked_record(logic [7:0] banks);
+    logic [255:0] beat;
+    logic [10:0] place;
+    bit in_banks;
+    do begin
+      beat = fresh_record();
+      in_banks = 1'b1;
+      for (int level = 0; level < 4 && in_banks; level++) begin
+        place = fae_hash(2'(level), flow_key(beat, level, sb.active_src, sb.active_dst), sb.active_seed);
+        if (!banks[place[2:0]]) in_banks = 1'b0;
+      end
+    end while (!in_banks);
+    return beat;
+  endfunction
+
+  function automatic logic [255:0] one_bank_record(int bank);
+    return masked_record(8'(1 << bank));
+  endfunction
+
+  // Every bank fills one set and its whole CAM, holds the entries while other
+  // keys are written, then hits them again with updates and queries. Two
+  // rounds in consecutive intervals use both table copies.
+  task automatic cam_every_bank();
+    logic [15:0] domain;
+    domain = 16'h0088;
+    for (int b = 0; b < BANKS; b++) begin
+      set_source[b] = 32'h0a000000 + 32'(b << 8);
+      find_set_ports(b, domain, 8'd47);
+    end
+    for (int round = 0; round < 2; round++) begin
+      case_name($sformatf("cam_every_bank round %0d", round));
+      tick_known(take_interval());
+
+      // two ways and twelve CAM entries per bank
+      for (int n = 0; n < 14; n++)
+        for (int b = 0; b < BANKS; b++)
+          send(set_record(b, n, domain, 8'd47, 16'(1 + n), 32'(100 * n + b)));
+      for (int n = 0; n < 300; n++) send(fresh_record());
+      drain_sends();
+      wait_cycles(200);
+
+      // hits, back to back and spaced
+      for (int b = 0; b < BANKS; b++) begin
+        for (int n = 13; n >= 0; n--) begin
+          send(set_record(b, n, domain, 8'd47, 16'h2, 32'(n)));
+          send(set_record(b, n, domain, 8'd47, 16'h3, 32'(b)));
+          send(query_beat(port_key(domain, 8'd47, set_ports[b][n]), 2'd2, take_tag()));
+        end
+        for (int n = 0; n < 14; n += 3) begin
+          send(set_record(b, n, domain, 8'd47, 16'h1, 32'h1));
+          send(fresh_record());
+          send(set_record(b, n, domain, 8'd47, 16'h1, 32'h2));
+        end
+      end
+
+      // set and CAM full, so a new key twice back to back spills twice
+      if (round == 0) case_name("B3 bank_spill_repeat");
+      for (int b = 0; b < BANKS; b++) begin
+        send(set_record(b, 14, domain, 8'd47, 16'h4, 32'h40));
+        send(set_record(b, 14, domain, 8'd47, 16'h5, 32'h50));
+        send(query_beat(port_key(domain, 8'd47, set_ports[b][14]), 2'd2, take_tag()));
+        send(set_record(b, 15, domain, 8'd47, 16'h6, 32'h60));
+      end
+      for (int n = 0; n < 200; n++) send(fresh_record());
+      quiet();
+      read_all_registers();
+      quiet();
+    end
+    tick_known(take_interval());
+    read_all_registers();
+    quiet();
+  endtask
+
+  task automatic bank_cases();
+    logic [255:0] beat;
+    logic [15:0] first_port;
+    int second;
+    tick_known(take_interval());
+
+    // one key twice into an idle bank, 1 to 8 cycles apart
+    case_name("B1 bank_repeat_after_writeback");
+    for (int gap = 0; gap < 8; gap++) begin
+      beat = fresh_record();
+      send(beat);
+      if (gap > 0) begin
+        drain_sends();
+        wait_cycles(gap - 1);
+      end
+      send(beat);
+      drain_sends();
+      wait_cycles(30);
+    end
+
+    // two new keys of one empty set and one parity, 1, 2 and 3 cycles apart
+    case_name("B2 bank_two_new_keys_adjacent");
+    for (int spacing = 1; spacing <= 3; spacing++) begin
+      set_source[2] = 32'h0a100000 + 32'(spacing);
+      find_set_ports(2, 16'h0090 + 16'(spacing), 8'd6);
+      second = 1;
+      while (second < 15 && ^port_key(16'h0090 + 16'(spacing), 8'd6, set_ports[2][second]) !=
+                            ^port_key(16'h0090 + 16'(spacing), 8'd6, set_ports[2][0]))
+        second++;
+      send(set_record(2, 0, 16'h0090 + 16'(spacing), 8'd6, 16'h1, 32'h10));
+      for (int n = 1; n < spacing; n++) send(flow_beat(16'h0, 32'h1, 32'h2, 16'h0, 16'h0, 8'h0, 16'h0, 32'h0));
+      send(set_record(2, second, 16'h0090 + 16'(spacing), 8'd6, 16'h2, 32'h20));
+      drain_sends();
+      wait_cycles(30);
+    end
+    quiet();
+
+    // update then query of one new key, back to back, at every level
+    case_name("B4 bank_query_behind_update");
+    for (int level = 0; level < 4; level++) begin
+      beat = fresh_record();
+      send(beat);
+      send(query_beat(flow_key(beat, level, sb.active_src, sb.active_dst), 2'(level), take_tag()));
+      send(beat);
+      send(query_beat(flow_key(beat, level, sb.active_src, sb.active_dst), 2'(level), take_tag()));
+    end
+    quiet();
+
+    // more table writes into one bank than it has export slots, with no spill
+    case_name("B5 bank_slot_release");
+    for (int n = 0; n < 24; n++) send(one_bank_record(5));
+    quiet();
+    read_all_registers();
+    quiet();
+
+    cam_every_bank();
+  endtask
+
+  // Fill one set and the CAM of a bank, then let its spills stop the bank
+  // behind a stopped export, so that its input queue fills.
+  task automatic block_bank(int bank);
+    tick_known(take_interval());
+    set_source[bank] = 32'h0a200000;
+    find_set_ports(bank, 16'h00a0, 8'd17);
+    for (int n = 0; n < 14; n++) send(set_record(bank, n, 16'h00a0, 8'd17, 16'h1, 32'h1));
+    drain_sends();
+    ready_mode = READY_LOW;
+    for (int n = 0; n < 80; n++) send(set_record(bank, 14, 16'h00a0, 8'd17, 16'h2, 32'h2));
+    wait_cycles(300);
+    if (rec_ready) bench_error("rec_ready high while spills wait for a stopped export");
+  endtask
+
+  task automatic drive_merged_ticks(int count);
+    logic [31:0] first;
+    int guard;
+    drain_sends();
+    settle();
+    guard = 0;
+    while (sb.marks_open() != 0 && guard < 50000) begin
+      @(posedge clk);
+      guard++;
+    end
+    first = take_interval();
+    for (int n = 0; n < count; n++) sb.note_tick(first + 32'(n));
+    @(negedge ts_clk);
+    ts_tick = 1'b1;
+    for (int n = 0; n < count; n++) begin
+      ts_interval_id = first + 32'(n);
+      @(negedge ts_clk);
+    end
+    ts_tick = 1'b0;
+    next_interval = first + 32'(count - 1);
+    wait_cycles(80);
+    sb.mark_known(first, 0);
+  endtask
+
+  task automatic top_cases();
+    logic [31:0] interval;
+    quiet();
+
+    // the mark needs a credit in bank 1, whose queue is full
+    case_name("T1 top_mark_credit_all_banks");
+    block_bank(1);
+    tick_load(take_interval());
+    wait_cycles(200);
+    ready_mode = READY_ALWAYS;
+    drain_sends();
+    quiet();
+
+    // a second tick after the handshake time, while the first mark still
+    // waits for credits, is merged
+    case_name("T6 top_tick_after_handshake");
+    block_bank(0);
+    tick_load(take_interval());
+    wait_cycles(150);
+    interval = take_interval();
+    sb.note_tick(interval);
+    drive_tick(interval);
+    wait_cycles(100);
+    ready_mode = READY_ALWAYS;
+    drain_sends();
+    quiet();
+    tick_known(take_interval(), 1);
+    quiet();
+
+    // three ticks back to back, with the flag on the table that the next mark
+    // closes and none on the tables after it, even when bank 7 or bank 3
+    // drains last
+    case_name("T3 top_merged_flag_table");
+    drive_merged_ticks(3);
+    feed(0, 200);
+    quiet();
+    for (int n = 0; n < 120; n++) send(one_bank_record(7));
+    tick_known(take_interval(), 1);
+    for (int n = 0; n < 120; n++) send(one_bank_record(7));
+    tick_known(take_interval());
+    for (int n = 0; n < 120; n++) send(one_bank_record(7));
+    tick_known(take_interval());
+    drive_merged_ticks(2);
+    for (int n = 0; n < 120; n++) send(one_bank_record(3));
+    tick_known(take_interval(), 1);
+    for (int n = 0; n < 120; n++) send(one_bank_record(3));
+    tick_known(take_interval());
+    quiet();
+
+    // aggregates in bank 6 only
+    case_name("T4 top_end_after_all_aggregates");
+    for (int n = 0; n < 10; n++) send(one_bank_record(6));
+    tick_known(take_interval());
+    quiet();
+
+    // two interval ends back to back with empty tables
+    case_name("T5 top_mark_behind_drain");
+    tick_known(take_interval());
+    quiet();
+    tick_known(take_interval());
+    interval = take_interval();
+    sb.note_tick(interval);
+    drive_tick(interval);
+    wait_cycles(60);
+    sb.mark_known(interval, 0, 1);
+    quiet();
+    read_all_registers();
+    quiet();
+  endtask
+
+  // Under saturation every bank of the mask gets an equal share of the export
+  // stream. With all eight banks waiting the stream carries a beat in every
+  // cycle, while a pair is held back by its export credits. Every bank of the
+  // mask has a drain far longer than the window, and the export stream was
+  // stopped long enough for every buffer to fill.
+  localparam int FAIR_SLACK = 4;
+
+  task automatic export_shares(logic [7:0] banks, int records, int window);
+    int guard;
+    int share;
+    case_name($sformatf("export_shares of banks %b", banks));
+    tick_known(take_interval());
+    for (int n = 0; n < records; n++) send(banks == 8'hff ? fresh_record() : masked_record(banks));
+    quiet();
+    ready_mode = READY_LOW;
+    tick_known(take_interval());
+    wait_cycles(400);
+    foreach (fair_beats[b]) fair_beats[b] = 0;
+    fair_total = 0;
+    fair_idle = 0;
+    fair_window = 1'b1;
+    ready_mode = READY_ALWAYS;
+    guard = 0;
+    while (fair_total < window && guard < 20000) begin
+      @(posedge clk);
+      guard++;
+    end
+    fair_window = 1'b0;
+    $display("export shares over %0d beats (%0d idle cycles): %0d %0d %0d %0d %0d %0d %0d %0d", fair_total,
+             fair_idle, fair_beats[0], fair_beats[1], fair_beats[2], fair_beats[3], fair_beats[4],
+             fair_beats[5], fair_beats[6], fair_beats[7]);
+    if (fair_total < window) bench_error("export window not filled");
+    if (banks == 8'hff && fair_idle > FAIR_SLACK)
+      bench_error($sformatf("%0d cycles without a beat while banks %b had beats waiting", fair_idle, banks));
+    share = window / $countones(banks);
+    foreach (fair_beats[b]) begin
+      if (banks[b] && (fair_beats[b] < share - FAIR_SLACK || fair_beats[b] > share + FAIR_SLACK))
+        bench_error($sformatf("bank %0d has %0d of %0d export beats under saturation, expected %0d +- %0d",
+                              b, fair_beats[b], fair_total, share, FAIR_SLACK));
+      if (!banks[b] && fair_beats[b] != 0)
+        bench_error($sformatf("bank %0d has %0d export beats with an empty table", b, fair_beats[b]));
+    end
+    quiet();
+    read_all_registers();
+    quiet();
   endtask
 
   // TEST: MIXED TRAFFIC AND SETTINGS
@@ -993,7 +1335,11 @@ module fae_tb;
       "backpressure": test_backpressure();
       "intervals":    test_intervals();
       "mixed":        test_mixed();
-      "alloc", "spill", "query", "config", "drops", "repeat": run_case(test);
+      "alloc": begin
+        run_case(test);
+        bank_cases();
+      end
+      "spill", "query", "config", "drops", "repeat": run_case(test);
       default: bench_error({"unknown test ", test});
     endcase
     finish();

@@ -137,6 +137,7 @@ package fae_tb_pkg;
     int            earliest;     // no record taken before the tick is behind it
     int            symbol;
     int            merged;       // 0, 1, or 2 when not predicted
+    int            waits;        // finds the drain busy: 0 in no bank, 1 in every bank, 2 not predicted
   } mark_t;
 
   class fae_scoreboard;
@@ -148,6 +149,8 @@ package fae_tb_pkg;
     logic [5:0]   staged_src, staged_dst, active_src, active_dst;
     logic [15:0]  staged_seed, active_seed;
     int unsigned  dropped_type, dropped_zero, interval_ends;
+    int unsigned  waits_low [BANKS];
+    int unsigned  waits_high [BANKS];
     int           table_symbol;
     bit           table_unknown;
     longint       table_packets;
@@ -210,6 +213,8 @@ package fae_tb_pkg;
         obs_agg[b].delete();
         obs_access[b].delete();
         agg_seen[b] = 0;
+        waits_low[b] = 0;
+        waits_high[b] = 0;
       end
       staged_src = 6'd32;
       staged_dst = 6'd32;
@@ -254,7 +259,7 @@ package fae_tb_pkg;
     endfunction
 
     // The mark sits at the current end of the stream.
-    function void mark_known(logic [31:0] interval, int merged);
+    function void mark_known(logic [31:0] interval, int merged, int waits = 0);
       mark_t mark;
       mark.known = 1'b1;
       mark.position = ops.size();
@@ -263,13 +268,14 @@ package fae_tb_pkg;
       mark.symbol = next_symbol;
       symbol_value[next_symbol] = interval;
       mark.merged = merged;
+      mark.waits = waits;
       marks.push_back(mark);
       if (verbose) $display("cycle %0d: mark of %h at %0d", now, interval, mark.position);
     endfunction
 
     // The mark lands somewhere behind the current end of the stream; the
     // drained counts of the table it closes place it.
-    function void mark_pending(logic [31:0] interval, bit bound, int merged);
+    function void mark_pending(logic [31:0] interval, bit bound, int merged, int waits = 2);
       mark_t mark;
       mark.known = 1'b0;
       mark.position = -1;
@@ -278,6 +284,7 @@ package fae_tb_pkg;
       mark.symbol = next_symbol;
       if (bound) symbol_value[next_symbol] = interval;
       mark.merged = merged;
+      mark.waits = waits;
       marks.push_back(mark);
       if (verbose) $display("cycle %0d: mark of %h after %0d", now, interval, mark.earliest);
     endfunction
@@ -383,7 +390,8 @@ package fae_tb_pkg;
           item.low = op.drained_low[32*bank +: 32];
           item.high = bank_count[bank][3];
         end else if (index == 4) begin
-          item.high = interval_ends;
+          item.low = waits_low[bank];
+          item.high = waits_high[bank];
         end else if (index < 6) begin
           item.low = bank_count[bank][index];
           item.high = bank_count[bank][index];
@@ -468,6 +476,8 @@ package fae_tb_pkg;
       group++;
       if (verbose) $display("cycle %0d: mark applied at %0d", now, op_next);
       for (int b = 0; b < BANKS; b++) begin
+        if (mark.waits == 1 && waits_low[b] != 32'hffffffff) waits_low[b]++;
+        if (mark.waits != 0 && waits_high[b] != 32'hffffffff) waits_high[b]++;
         for (int s = 0; s < SETS; s++) begin
           for (int w = 0; w < 2; w++) begin
             if (ways[b][s][w][79:50] != 0) begin
