@@ -20,7 +20,7 @@ BEAT_END = 5
 BANKS = 8
 SETS = 256
 WAYS = 2
-CAM_DEPTH = 12
+CAM_DEPTH = 8
 
 PKTS_MAX = (1 << 30) - 1
 BYTES_MAX = (1 << 48) - 1

@@ -6,7 +6,7 @@ package fae_tb_pkg;
   // FORMATS
   localparam int BANKS     = 8;
   localparam int SETS      = 256;
-  localparam int CAM_DEPTH = 12;
+  localparam int CAM_DEPTH = 8;
 
   // A mark may be inserted ahead of records that were taken but still wait
   // in the ingress buffers, so the model stays this many records behind the

@@ -2,7 +2,7 @@
 module fae_bank
   import fae_pkg::*;
 #(
-  parameter int CAM_DEPTH = 12   // 8 to 14
+  parameter int CAM_DEPTH = 8    // 8 to 14
 ) (
   input  logic                         clk,
   input  logic                         rst_n,
