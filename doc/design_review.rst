@@ -4,7 +4,8 @@ Design review
 The plan was checked by working concrete cases through it, and every fault
 that could be shown is listed below with its fix and the run that covers it.
 Rows DR-1 to DR-14 come from the first review of the plan and rows R2-1 to
-R2-5 from the second, and every row stays open until its run passes.
+R2-5 from the second, and every row stays open until its run passes. A status
+of passed names the commit of the bench run that showed it.
 
 .. list-table::
    :header-rows: 1
@@ -27,7 +28,8 @@ R2-5 from the second, and every row stays open until its run passes.
        and the CAM free mask changes at the decision.
      - ``+test=alloc`` (two new keys of one set one and two cycles apart),
        bank pipeline model (``make model``)
-     - open
+     - passed, 3f9b09e
+
    * - DR-2
      - Set and CAM full, two updates of a new key one cycle apart. The first
        spills, the second forwards its result and spills the sum, so the
@@ -38,7 +40,8 @@ R2-5 from the second, and every row stays open until its run passes.
        at dequeue.
      - ``+test=spill`` (repeated updates of a key that spills), bank
        pipeline model
-     - open
+     - passed, 3f9b09e
+
    * - DR-3
      - ``rst_n`` falls before edge k, but the distributed reset reaches the
        port registers at edge k+2, so ``rec_ready`` is still high at edge k+1
@@ -51,7 +54,8 @@ R2-5 from the second, and every row stays open until its run passes.
        asynchronous path reaches a port.
      - ``+test=reset_core`` (no transfer at any edge from edge 4 with
        ``rst_n`` low, access in the first cycle after the reset)
-     - open
+     - passed, 3f9b09e
+
    * - DR-4
      - Ticks two ``ts_clk`` cycles apart, or under long export backpressure,
        find an end already pending and are lost. A bank with an empty table
@@ -63,7 +67,8 @@ R2-5 from the second, and every row stays open until its run passes.
        bank after its bank-done until the interval-end beat has gone out.
      - ``+test=intervals`` (back-to-back ticks), ``+test=backpressure``
        (ticks under long backpressure), credit and mark model
-     - open
+     - passed, 3f9b09e
+
    * - DR-5
      - Spine registers balanced to the partition clock pins run about 200 ps
        ahead of the partition registers. That is twice the skew limit and
@@ -72,7 +77,8 @@ R2-5 from the second, and every row stays open until its run passes.
      - The spine's registers are balanced to the partition registers, using
        the latency in the partition's timing model.
      - insertion delay and skew script on flat timing
-     - open
+     - open: no clock tree yet
+
    * - DR-6
      - SRAM hold (about five buffers on each of 4 x 138 inputs, 200 um2) and
        scan shift (120 um2) take 8.5% of the partition's cell area.
@@ -80,7 +86,8 @@ R2-5 from the second, and every row stays open until its run passes.
      - The SRAM clock pins are on their own branch about 50 ps ahead of the
        bank's registers.
      - hold-buffer area script on every routed run
-     - open
+     - open: no routed run yet
+
    * - DR-7
      - A core sized for 53% at synthesis routes at 55 to 58%, because cell
        area grows 8 to 24% by routing.
@@ -89,7 +96,8 @@ R2-5 from the second, and every row stays open until its run passes.
        allows 16% growth (150 x 126 um), and the outline is fixed from the
        first routed partition.
      - utilization script (placed partition in CI, routed at sign-off)
-     - open
+     - open: the placed check runs in CI, the routed one not yet
+
    * - DR-8
      - A 40 um spine gives about 1,100 usable east-west tracks against about
        900 signals before cells, clock trunk and grid.
@@ -98,7 +106,8 @@ R2-5 from the second, and every row stays open until its run passes.
        (about 1,600 usable tracks), and the lanes share one copy of the
        counts.
      - top global-route overflow and congestion picture in ``runs/``
-     - open
+     - open: placement estimate only, no routed picture yet
+
    * - DR-9
      - Eight reading accesses back to back leave no way port free for writes
        and overflow the 4-entry write buffer.
@@ -107,7 +116,8 @@ R2-5 from the second, and every row stays open until its run passes.
        writes in flight, and the key parity picks between two free ways.
      - ``+test=alloc`` (burst of new keys into one bank, write-buffer
        assertion)
-     - open
+     - passed, 3f9b09e
+
    * - DR-10
      - At 0.8 records per cycle the export stream takes spills of only about
        30% of updates, and a drain can take every export slot from the
@@ -117,7 +127,8 @@ R2-5 from the second, and every row stays open until its run passes.
        drain uses only the slots beyond the 4 kept for accesses.
      - ``+test=workload`` (spill count), ``+test=intervals`` (drain under
        load)
-     - open
+     - passed, 3f9b09e
+
    * - DR-11
      - A seed added to a linear hash moves no collision, so two keys that
        collide under one seed collide under every seed.
@@ -125,7 +136,8 @@ R2-5 from the second, and every row stays open until its run passes.
      - The seed rotates the key before the XOR matrix.
      - ``+test=config`` (two keys that collide under one seed and not under
        another)
-     - open
+     - passed, 3f9b09e
+
    * - DR-12
      - With RVT clock buffers the top trunk alone takes about 350 ps, more
        than the top's share of the insertion delay.
@@ -133,7 +145,8 @@ R2-5 from the second, and every row stays open until its run passes.
      - LVT clock buffers, a double-width rule on the M6 and M7 trunk, and a
        split of 330 ps top, 230 ps partition and 40 ps spare.
      - insertion delay and skew script on flat timing
-     - open
+     - open: no clock tree yet
+
    * - DR-13
      - A query right after an interval mark reads the new table, while the
        record ahead of it went to the old one.
@@ -141,14 +154,16 @@ R2-5 from the second, and every row stays open until its run passes.
      - A query reads the table accumulating when it reaches its bank, and the
        earlier updates are reported by the closing table's drain.
      - ``+test=query`` (query right after a mark)
-     - open
+     - passed, 3f9b09e
+
    * - DR-14
      - After ``rst_n`` alone the interval ID of the current table is unknown.
      - minor
      - Until the first interval end after a core reset, beats carry the ID
        unknown flag.
      - ``+test=reset_core``
-     - open
+     - passed, 3f9b09e
+
    * - R2-1
      - An update of a new key follows a query of that key by one cycle. It
        matches the query in flight, skips its read and forwards from the
@@ -161,7 +176,8 @@ R2-5 from the second, and every row stays open until its run passes.
        miss.
      - ``+test=query`` (update right behind a query of its key),
        ``+test=spill`` (query behind a spilled update), bank pipeline model
-     - open
+     - passed, 3f9b09e
+
    * - R2-2
      - ``rst_n`` falls just before an edge. The asynchronous clear closes
        ``rec_ready`` at any point of the cycle, so it can reach the source
@@ -173,7 +189,8 @@ R2-5 from the second, and every row stays open until its run passes.
        after edge 3, the core reset follows at edge 4, and no
        ``set_max_delay`` is needed.
      - ``+test=reset_core`` (edges 1 to 4 of the reset in mid-traffic)
-     - open
+     - passed, 3f9b09e
+
    * - R2-3
      - After ``rst_n`` alone the first table's drain carries the closing
        mark's ID as if its start were known, and it is unclear whether
@@ -184,7 +201,8 @@ R2-5 from the second, and every row stays open until its run passes.
        ``rst_n`` is ID 0 with the flag set through its drain and interval-end
        beat.
      - ``+test=reset_core``, ``+test=intervals``
-     - open
+     - passed, 3f9b09e
+
    * - R2-4
      - Under sustained spills every export slot freed is reserved at once by
        the next access, so the drain never gets a slot and the interval-end
@@ -194,7 +212,8 @@ R2-5 from the second, and every row stays open until its run passes.
        drain always has one.
      - ``+test=spill`` (interval end under sustained spills), bank pipeline
        model
-     - open
+     - passed, 3f9b09e
+
    * - R2-5
      - A tick merges into a pending end. If the merged flag went with the next
        interval-end beat sent, it would mark a table that held one interval.
@@ -203,4 +222,4 @@ R2-5 from the second, and every row stays open until its run passes.
        that mark closes, and is reported only in that table's bank-done and
        interval-end beats.
      - ``+test=intervals`` (three ticks closer than a drain)
-     - open
+     - passed, 3f9b09e

@@ -11,8 +11,9 @@ We build it in ASAP7 for 1.0 GHz at SS (0.63 V, 100 C) as a top level,
 ``fae_top``, that holds eight placements (``u_bank0`` to ``u_bank7``) of one
 hardened partition, ``fae_bank``. Each partition holds four
 ``fakeram_256x128`` SRAMs behind the ``fae_sram_256x128`` wrapper, 32 in all.
-The overflow CAM depth ``CAM_DEPTH`` is 12 (8 to 14 accepted). It moves area
-and the spill rate of a full table, not throughput.
+The overflow CAM depth ``CAM_DEPTH`` is 8 (8 to 14 accepted), the setting
+that comes nearest the planned 23,000 partition cells. It moves area and the
+spill rate of a full table, not throughput.
 
 What is seen at the ports, the bit layouts, the registers and the outcome
 wherever requests meet are fixed in the interface specification. This note
@@ -434,8 +435,9 @@ Drain time and interval spacing
 
 Each set costs two SRAM cycles (a read and a clear), so a bank walks its copy
 in 2 x 256 = 512 cycles. The export stream carries one entry per beat, and a
-full table holds 8 x (512 + ``CAM_DEPTH``) entries. For ``CAM_DEPTH`` 12 that
-is 8 x 524 = 4,192 beats, 4,192 cycles at one beat per cycle. The drain
+full table holds 8 x (512 + ``CAM_DEPTH``) entries. For ``CAM_DEPTH`` 8 that
+is 8 x 520 = 4,160 beats, 4,160 cycles at one beat per cycle (8 x 526 =
+4,208 at the largest accepted depth, 14). The drain
 of an interval therefore takes the longer of 512 cycles and the beat count of
 all eight banks, plus the time taken by other beats and by ``exp_ready`` low.
 
@@ -443,7 +445,7 @@ A drain finishes before the next mark reaches the banks when consecutive
 interval ends are at least one full drain apart, plus about 30 cycles for the
 handshake, the mark's way down the pipeline and the interval-end beat. For a
 full table with the export stream otherwise free that is about
-4,192 + 30 = 4,222 cycles, 4.2 us at 1 GHz (about 660 ``ts_clk`` cycles).
+4,160 + 30 = 4,190 cycles, 4.2 us at 1 GHz (about 655 ``ts_clk`` cycles).
 
 When ticks come closer, the next mark waits at the banks and the record stream
 stalls behind it. A further end is held in the handshake until the previous
@@ -469,7 +471,7 @@ updates per cycle, and the export stream takes one beat per cycle, so it can
 carry spills of at most 1 / 3.2 = 31%, about 30% of updates. At that rate
 the drain gets only the one slot kept for it in each bank. The table holds
 8 banks x 512 entries (256 sets x 2 ways) = 4,096 entries per copy, plus
-8 x ``CAM_DEPTH`` = 96 CAM entries.
+8 x ``CAM_DEPTH`` = 64 CAM entries.
 
 The uniform workload therefore draws from a key population that fills at most
 a quarter of the table, 1,024 aggregates over 2,048 sets. At 0.5 keys per set
@@ -564,10 +566,10 @@ chains by placement.
 * Every clock gate takes ``scan_en`` as its test enable, so shift reaches
   every flop.
 
-We estimate about 7,900 flops per partition at ``CAM_DEPTH`` 12, mostly the
-two CAM copies (2 x 12 x 128 = 3,072), the export queue (8 x 184 = 1,472) and
-the input queue (about 1,100). Each extra CAM entry adds 256 flops, so at
-``CAM_DEPTH`` 14 the estimate reaches 8,400. Eight chains of 1,000 would not
+The synthesized partition has 6,243 flops at ``CAM_DEPTH`` 8 and 7,803 at
+14, mostly the two CAM copies (2 x 128 flops per entry), the export queue
+(8 x 184 = 1,472) and the input queue (about 1,100). Each extra CAM entry adds
+about 260 flops. Eight chains of 1,000 would not
 hold that, so we use 12 chains per partition (12,000 flops) and 10 for the
 top's ``clk`` flops, which leaves room for the whole accepted range. The chain
 length is checked on every scan netlist. The ``ts_clk`` chain holds about 50
@@ -697,21 +699,25 @@ Floorplan
 Partition
 ~~~~~~~~~
 
-The partition outline is about 150 x 126 um. We size it from the area:
+The partition outline is 156 x 132 um. The plan sized it at 150 x 126 um
+from about 4,300 um2 of routed cell area, but the first placed partition
+already held 4,646 um2 of cells at ``CAM_DEPTH`` 8 (5,198 um2 at 12) and
+placed at 56.6% on that outline. We size it again from the placed area:
 
 * SRAMs: 4 x 16.72 x 84 = 5,618 um2.
-* Cells: about 23,000, about 4,300 um2 once routed (about 3,700 um2 in the
-  scan netlist plus a 16% growth allowance). About half of the cells are the
-  two CAM copies, about 900 per entry.
+* Cells: 4,646 um2 placed at ``CAM_DEPTH`` 8 (the measured CAM cost is about
+  500 cells per entry, against 900 in the plan).
 * Taps: about 80 um2.
 * Utilization, measured on the routed database as cells, taps and macros over
-  the core (no fill or decap), must be 53%, so the core is
-  (4,300 + 80 + 5,618) / 0.53 = 18,860 um2, and 150 x 126 = 18,900 um2.
+  the core (no fill or decap), must be 53%. The placed total of 10,344 um2
+  with about 5% growth for the clock tree and hold buffers needs about
+  20,500 um2 of core. 156 x 132 um gives a core of about 19,970 um2 inside
+  the 1.08 um margin, about 52% placed.
+* The width stays 24 um over the height, which keeps the top at 2:1 with a
+  60 um spine (below).
 
-Cell area grows 8 to 24% from the scan netlist to routing on ASAP7, so a core
-sized at synthesis would route at 55 to 58%. The first outline allows 16%
-growth, and the outline is fixed from the first routed partition at RTL
-freeze.
+Cell area grows 8 to 24% from the scan netlist to routing on ASAP7. The
+outline is fixed from the first routed partition at RTL freeze.
 
 Inside the partition:
 
@@ -721,7 +727,7 @@ Inside the partition:
 * The four SRAMs sit along the north edge, 84 um tall, in two mirrored pairs.
   The pin edges of each pair face a shared 20 um channel. Each pair holds one
   copy, or one way of both copies, whichever gives shorter wires.
-  4 x 16.72 + 2 x 20 = 107 um of the 150 um width is taken.
+  4 x 16.72 + 2 x 20 = 107 um of the 156 um width is taken.
 * The input queue lies along the south edge, lookup and add between the SRAM
   channels, the CAM and drain engine in the middle and the export queue at
   the south-east.
@@ -729,16 +735,16 @@ Inside the partition:
 Top
 ~~~
 
-The top is 648 x 324 um (2:1). Two rows of four partitions lie on either side
+The top is 672 x 336 um (2:1). Two rows of four partitions lie on either side
 of a 60 um spine, with 12 um channels between partition columns and 6 um
 margins at the die edges:
 
-* Width: 6 + 4 x 150 + 3 x 12 + 6 = 648 um.
-* Height: 6 + 126 + 60 + 126 + 6 = 324 um.
+* Width: 6 + 4 x 156 + 3 x 12 + 6 = 672 um.
+* Height: 6 + 132 + 60 + 132 + 6 = 336 um.
 
-For a 2:1 outline with 150 x 126 um partitions the spine height is
-48 + 1.5 c - e um, with ``c`` the column channel and ``e`` the edge margin,
-which gives 48 + 18 - 6 = 60 um.
+With partitions ``w`` x ``h``, column channels ``c`` and edge margins ``e``,
+a 2:1 outline gives a spine of 2w - 2h + 1.5c - e um, so 156 x 132 um
+partitions give 48 + 18 - 6 = 60 um, as 150 x 126 um did.
 
 * North row ``u_bank0`` to ``u_bank3`` in R0, south row ``u_bank4`` to
   ``u_bank7`` in MX, so every partition's pin edge faces the spine. Column
