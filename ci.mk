@@ -3,7 +3,7 @@
 CI_OUT := build/ci
 SIGNOFF_JOBS ?= 8
 
-.PHONY: ci ci-function-top ci-function-bank ci-place-bank ci-early-bank ci-early-top ci-floorplan ci-floorplan-fault
+.PHONY: ci ci-function-top ci-function-bank ci-place-bank ci-early-bank ci-early-top ci-floorplan ci-floorplan-fault ci-four-state ci-latency
 
 ci:
 	@rm -rf $(CI_OUT)
@@ -15,6 +15,8 @@ ci:
 	-@$(MAKE) --no-print-directory ci-early-top
 	-@$(MAKE) --no-print-directory ci-floorplan
 	-@$(MAKE) --no-print-directory ci-floorplan-fault
+	-@$(MAKE) --no-print-directory ci-four-state
+	-@$(MAKE) --no-print-directory ci-latency
 	@checks/ci_summary.sh $(CI_OUT)/results
 
 # Records a step's verdict: name, then the command.
@@ -27,23 +29,35 @@ ci-function-bank:
 	@$(CI_STEP) function-bank signoff run signoff/fae_bank.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,mutants --out $(CI_OUT)/fae_bank-function
 
 ci-place-bank:
-	@$(CI_STEP) place-bank $(MAKE) --no-print-directory global_place LEVEL=fae_bank
+	@$(CI_STEP) place-bank $(MAKE) --no-print-directory place LEVEL=fae_bank
 
 ci-early-bank:
-	@$(CI_STEP) early-bank signoff run signoff/fae_bank.toml -j $(SIGNOFF_JOBS) --early build/fae_bank/3_1_global_place.odb --out $(CI_OUT)/fae_bank-early
+	@$(CI_STEP) early-bank signoff run signoff/fae_bank.toml -j $(SIGNOFF_JOBS) --early build/fae_bank/3_place.odb --out $(CI_OUT)/fae_bank-early
 
 ci-early-top:
 	@$(CI_STEP) synth-top $(MAKE) --no-print-directory synth LEVEL=fae_top
 	@$(CI_STEP) early-top signoff run signoff/fae_top.toml -j $(SIGNOFF_JOBS) --early build/fae_top/1_synth.v --out $(CI_OUT)/fae_top-early
 
 ci-floorplan:
-	@$(CI_STEP) floorplan-rules env FAE_LEVEL=fae_bank FAE_STAGE=placed FAE_ODB=build/fae_bank/3_1_global_place.odb FAE_SETTINGS=flow/fae_bank.tcl \
+	@$(CI_STEP) floorplan-rules env FAE_LEVEL=fae_bank FAE_STAGE=placed FAE_ODB=build/fae_bank/3_place.odb FAE_SETTINGS=flow/fae_bank.tcl \
 	  openroad -no_init -no_splash -exit checks/floorplan_rules.tcl
 
 # The rules check must fail on a database with one SRAM moved off its place.
 ci-floorplan-fault:
-	@$(CI_STEP) floorplan-fault-build env FAE_ODB=build/fae_bank/3_1_global_place.odb FAE_OUT=$(CI_OUT)/floorplan_fault.odb \
+	@$(CI_STEP) floorplan-fault-build env FAE_ODB=build/fae_bank/3_place.odb FAE_OUT=$(CI_OUT)/floorplan_fault.odb \
 	  openroad -no_init -no_splash -exit checks/faults/move_sram.tcl
-	@$(CI_STEP) floorplan-rules-fault checks/expect_failure.sh \
+	@$(CI_STEP) floorplan-rules-fault checks/expect_failure.sh 'FAIL  macros/north' \
 	  env FAE_LEVEL=fae_bank FAE_STAGE=placed FAE_ODB=$(CI_OUT)/floorplan_fault.odb FAE_SETTINGS=flow/fae_bank.tcl \
+	  FAE_SYNCHRONIZERS=build/fae_bank/1_synth.synchronizers \
 	  openroad -no_init -no_splash -exit checks/floorplan_rules.tcl
+
+# Four-state reset simulation in Icarus, and its planted fault.
+ci-four-state:
+	@$(CI_STEP) four-state checks/four_state_reset.sh
+	@$(CI_STEP) four-state-fault checks/expect_failure.sh 'with a control output unknown' \
+	  checks/four_state_reset.sh --fault checks/faults/export_done_no_reset.patch
+
+# Commit latency against the limit of 13 cycles, and against a limit it must miss.
+ci-latency:
+	@$(CI_STEP) commit-latency checks/commit_latency.sh
+	@$(CI_STEP) commit-latency-fault checks/expect_failure.sh 'over the limit of 7' checks/commit_latency.sh --limit 7

@@ -1,4 +1,6 @@
 #!/bin/bash
+pattern=$1
+shift
 output=$("$@" 2>&1)
 status=$?
 echo "$output"
@@ -6,8 +8,8 @@ if [ $status -eq 0 ]; then
   echo "expected a failure, the command passed"
   exit 1
 fi
-if ! echo "$output" | grep -q '^FAIL '; then
-  echo "the command failed without a verdict line"
+if ! echo "$output" | grep -q -- "$pattern"; then
+  echo "the command failed, but not with: $pattern"
   exit 1
 fi
 echo "failed as expected"

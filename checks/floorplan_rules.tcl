@@ -237,6 +237,65 @@ if {$level eq "fae_bank"} {
   verdict [expr {abs($die_w - $width_rule) <= 0.5 && abs($die_w - 2 * $die_h) <= 0.5}] floorplan/outline "[format %.3f $die_w] x [format %.3f $die_h] um, rule 2:1 with $top_channel_um um channels"
 }
 
+# MACRO LEGALITY
+# Every macro is fixed, inside the core, on the manufacturing grid and clear of the others.
+set grid_dbu [expr {max(1, int(round([$tech getManufacturingGrid])))}]
+set illegal 0
+set core_box [box_um $core]
+lassign $core_box cx0 cy0 cx1 cy1
+foreach macro $macros {
+  lassign [box_um [$macro getBBox]] x0 y0 x1 y1
+  lassign [$macro getLocation] lx ly
+  set status [$macro getPlacementStatus]
+  set problems {}
+  if {$status ne "FIRM" && $status ne "LOCKED" && $status ne "COVER"} {
+    lappend problems "status $status"
+  }
+  if {$x0 < $cx0 - 0.001 || $y0 < $cy0 - 0.001 || $x1 > $cx1 + 0.001 || $y1 > $cy1 + 0.001} {
+    lappend problems "outside the core"
+  }
+  if {$lx % $grid_dbu != 0 || $ly % $grid_dbu != 0} {
+    lappend problems "off the manufacturing grid"
+  }
+  foreach other $macros {
+    if {$other eq $macro} {
+      continue
+    }
+    lassign [box_um [$other getBBox]] ox0 oy0 ox1 oy1
+    if {$x0 < $ox1 - 0.001 && $x1 > $ox0 + 0.001 && $y0 < $oy1 - 0.001 && $y1 > $oy0 + 0.001} {
+      lappend problems "overlaps [$other getName]"
+    }
+  }
+  if {[llength $problems] > 0} {
+    incr illegal
+    puts "info  [$macro getName]: [join $problems {, }]"
+  }
+}
+verdict [expr {$illegal == 0}] macros/legal "$illegal of [llength $macros] macros illegal"
+
+# SUPPLIES
+# Every supply pin of every instance is on a supply net, and each supply net is one grid.
+set unconnected 0
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    set type [[$iterm getMTerm] getSigType]
+    if {($type eq "POWER" || $type eq "GROUND") && [$iterm getNet] eq "NULL"} {
+      incr unconnected
+      if {$unconnected <= 5} {
+        puts "info  [$inst getName]/[[$iterm getMTerm] getName] unconnected"
+      }
+    }
+  }
+}
+verdict [expr {$unconnected == 0}] supply/pins "$unconnected supply pins unconnected"
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "POWER" && [$net getSigType] ne "GROUND"} {
+    continue
+  }
+  set ok [expr {![catch {check_power_grid -net [$net getName]} message]}]
+  verdict $ok supply/grid/[$net getName] [expr {$ok ? "connected" : [string range $message 0 120]}]
+}
+
 # PIN SIDES
 proc pin_center {bterm} {
   global dbu
@@ -430,6 +489,9 @@ for {set chain $first_chain} {$chain < $first_chain + $chains} {incr chain} {
 # Every flop is a scan flop on a chain, except the synchronizer stages that synthesis
 # listed, which stay plain flops off the chains.
 set synchronizer_file [file join [file dirname $odb_file] 1_synth.synchronizers]
+if {[info exists ::env(FAE_SYNCHRONIZERS)]} {
+  set synchronizer_file $::env(FAE_SYNCHRONIZERS)
+}
 set synchronizers {}
 if {[file exists $synchronizer_file]} {
   set fp [open $synchronizer_file]

@@ -149,27 +149,32 @@ Without contention:
    * - 5
      - lanes registered at the partition pins, ``bank_id`` match
      - partition, south edge
-   * - 6 (D)
+   * - 6
+     - entry written into the input queue
+     - partition
+   * - 7 (D)
      - dequeue, window compare, SRAM read issued
      - partition
-   * - 7 (S)
+   * - 8 (S)
      - SRAM data, way, CAM and write-buffer compares, allocation, hit select
        registered
      - partition
-   * - 8 (X)
+   * - 9 (X)
      - forwarding mux, saturating add, result registered
      - partition
-   * - 9 (W)
+   * - 10 (W)
      - result written to the write buffer or CAM entry, or sent to the export
        queue
      - partition
 
 A result counts as written when it is in the result register, because every
-later access to that aggregate sees it from there. One key is written at cycle
-8. Four keys of one record in one bank enter the queue together and are served
-in level order, so the last is written at cycle 11. That leaves two cycles
-under the limit of 13 for registers on long wires, which may be added only
-within that allowance.
+later access to that aggregate sees it from there. The plan dequeued straight
+from the pin register at cycle 6. The input queue takes four lane entries a
+cycle into registered entries, so the dequeue follows one cycle later, and one
+key is written at cycle 9. Four keys of one record in one bank enter the queue
+together and are served in level order, so the last is written at cycle 12.
+That leaves one cycle under the limit of 13 for a register on a long wire. The
+commit latency check (``checks/commit_latency.sh``) measures 9 and 12 cycles.
 
 A mark takes a pipeline slot of its own at cycle 1 and needs a credit in every
 bank at cycle 4. Staged configuration (``SRC_PREFIX``, ``DST_PREFIX``,
@@ -185,7 +190,7 @@ by the top as a type 4 beat that enters the merger at stage 0.
 Bank pipeline
 -------------
 
-D (cycle 6)
+D (cycle 7)
 ~~~~~~~~~~~
 
 An entry leaves the input queue only when all of these hold:
@@ -203,7 +208,7 @@ accumulating copy are read at the set. Queries are left out of this match.
 A query writes nothing and is never a forwarding source, so an update behind a
 query of the same key reads and looks up the table itself.
 
-S (cycle 7)
+S (cycle 8)
 ~~~~~~~~~~~
 
 SRAM data arrives 218 ps after the SRAM clock. The way compares use key and
@@ -228,7 +233,7 @@ entry is taken, and the CAM free mask changes at the decision, not at the
 write. With neither, the update is spilled. Nothing is evicted within an
 interval.
 
-X (cycle 8)
+X (cycle 9)
 ~~~~~~~~~~~
 
 The forwarding mux picks the operand, the 30-bit packet count and 48-bit byte

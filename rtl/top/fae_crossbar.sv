@@ -65,6 +65,9 @@ module fae_crossbar
   } item_t;
 
   item_t arriving;
+  logic [BANKS-1:0][2:0] bank_need;
+  logic [LANES-1:0][2:0] lane_bank;
+  logic [BANKS-1:0][2:0] head_need;
 
   always_comb begin
     arriving.lanes  = entry_lanes;
@@ -85,14 +88,16 @@ module fae_crossbar
       arriving.set[0]  = 8'd0;
     end
 
+    lane_bank = arriving.bank;
     for (int bank = 0; bank < BANKS; bank++) begin
-      arriving.need[bank] = {2'd0, entry_mark};
+      bank_need[bank] = {2'd0, entry_mark};
       for (int lane = 0; lane < LANES; lane++) begin
-        if (entry_lanes[lane] && arriving.bank[lane] == 3'(bank)) begin
-          arriving.need[bank] = arriving.need[bank] + 3'd1;
+        if (entry_lanes[lane] && lane_bank[lane] == 3'(bank)) begin
+          bank_need[bank] = bank_need[bank] + 3'd1;
         end
       end
     end
+    arriving.need = bank_need;
   end
 
   // ---------------------------------------------------------------------------------------------
@@ -126,6 +131,7 @@ module fae_crossbar
   end
 
   assign head = queue[read_pointer];
+  assign head_need = head.need;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
@@ -155,7 +161,7 @@ module fae_crossbar
 
   always_comb begin
     for (int bank = 0; bank < BANKS; bank++) begin
-      enough[bank] = credit[bank] >= {1'b0, head.need[bank]};
+      enough[bank] = credit[bank] >= {1'b0, head_need[bank]};
     end
   end
 
@@ -175,7 +181,7 @@ module fae_crossbar
       token_return  <= 1'b0;
     end else begin
       for (int bank = 0; bank < BANKS; bank++) begin
-        credit[bank] <= credit[bank] - (issue ? {1'b0, head.need[bank]} : 4'd0) + {3'd0, upd_credit[bank]};
+        credit[bank] <= credit[bank] - (issue ? {1'b0, head_need[bank]} : 4'd0) + {3'd0, upd_credit[bank]};
       end
 
       // Set once the partitions have cleared their tables, and kept until the next reset.
