@@ -52,3 +52,14 @@ Area is cells and taps without SRAMs, in um2. Records are linked by name.
      - not run
      - 4,725
      - bank_first_placement
+   * - place-156x132-cam8
+     - fae_bank
+     - 3f9b09e
+     - detailed placement
+     - +2.2
+     - 0
+     - +1.6
+     - not run
+     - not run
+     - 4,774
+     - bank_place_cam8
