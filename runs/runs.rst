@@ -63,3 +63,25 @@ Area is cells and taps without SRAMs, in um2. Records are linked by name.
      - not run
      - 4,774
      - bank_place_cam8
+   * - place-top-scan500
+     - fae_top
+     - c3bf1b7
+     - detailed placement
+     - -134.1
+     - -1148.6
+     - +6.1
+     - not run
+     - not run
+     - 5,805
+     - top_first_placement
+   * - place-top
+     - fae_top
+     - 3f9b09e
+     - detailed placement
+     - +23.6
+     - 0
+     - +3.0
+     - 4,600 (M7, estimate)
+     - not run
+     - 5,757
+     - top_first_placement
