@@ -3,7 +3,7 @@
 CI_OUT := build/ci
 SIGNOFF_JOBS ?= 8
 
-.PHONY: ci ci-function-top ci-function-bank ci-place-bank ci-early-bank ci-early-top ci-floorplan ci-floorplan-fault ci-four-state ci-latency
+.PHONY: ci ci-function-top ci-function-bank ci-place-bank ci-early-bank ci-early-top ci-floorplan ci-floorplan-fault ci-four-state ci-latency ci-scan
 
 ci:
 	@rm -rf $(CI_OUT)
@@ -17,6 +17,7 @@ ci:
 	-@$(MAKE) --no-print-directory ci-floorplan-fault
 	-@$(MAKE) --no-print-directory ci-four-state
 	-@$(MAKE) --no-print-directory ci-latency
+	-@$(MAKE) --no-print-directory ci-scan
 	@checks/ci_summary.sh $(CI_OUT)/results
 
 # Records a step's verdict: name, then the command.
@@ -61,3 +62,8 @@ ci-four-state:
 ci-latency:
 	@$(CI_STEP) commit-latency checks/commit_latency.sh
 	@$(CI_STEP) commit-latency-fault checks/expect_failure.sh 'over the limit of 7' checks/commit_latency.sh --limit 7
+
+# Scan shift through every chain of the placed partition, and with one chain link cut.
+ci-scan:
+	@$(CI_STEP) scan-shift checks/scan_shift.sh fae_bank
+	@$(CI_STEP) scan-shift-fault checks/expect_failure.sh 'FAIL scan_shift fae_bank 1 of 12 chains' checks/scan_shift.sh --fault cut_link fae_bank
