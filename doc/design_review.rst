@@ -96,7 +96,7 @@ of passed names the commit of the bench run that showed it.
        allows 16% growth (150 x 126 um), and the outline is fixed from the
        first routed partition.
      - utilization script (placed partition in CI, routed at sign-off)
-     - open: the placed check runs in CI, the routed one not yet
+     - open: placed 52.1% passes in CI (rules check), routed not yet
 
    * - DR-8
      - A 40 um spine gives about 1,100 usable east-west tracks against about

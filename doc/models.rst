@@ -192,7 +192,9 @@ Counterexamples
 ---------------
 
 Each counterexample below is a bench case. The B cases are at one bank, the T
-cases at the top ports.
+cases at the top ports. The bench prints ``case <name>`` when it runs one: B1
+to B5 are in the ``alloc`` run and T1 to T6 in the ``intervals`` run, and all
+of them pass on the RTL of commit 3f9b09e.
 
 .. list-table::
    :header-rows: 1
