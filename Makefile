@@ -18,7 +18,7 @@ OPENROAD := openroad -no_init -no_splash -exit
 STAMP := scripts/stamp.sh
 RUN := scripts/run_stage.sh
 
-.PHONY: all synth views partition-views floorplan pdn global_place resize place report times clean model FORCE
+.PHONY: all synth views partition-views floorplan pdn global_place resize place cts report times clean model FORCE
 .DELETE_ON_ERROR:
 
 all: fae_bank-report fae_top-synth
@@ -81,6 +81,11 @@ $(eval $(call openroad_stage,global_place,global_place,3_1_global_place,2_2_pdn.
 $(eval $(call openroad_stage,resize,resize,3_2_resize,3_1_global_place.odb,\
   $(SETTINGS):REPAIR $(SDC)))
 $(eval $(call openroad_stage,place,detail_place,3_place,3_2_resize.odb,$(SDC)))
+
+# CLOCK TREE
+# The stage writes its own reports at both corners.
+$(eval $(call openroad_stage,cts,cts,4_cts,3_place.odb,\
+  $(SETTINGS):CLOCK\ TREE $(SETTINGS):REPAIR $(SETTINGS):PINS $(SDC)))
 
 # REPORTS
 $(BUILD)/reports/3_place.stamp: $(BUILD)/3_place.stamp FORCE

@@ -51,6 +51,23 @@ set place_density 0.60
 set setup_margin_ps 0
 set slew_margin_pct 10
 
+# CLOCK TREE
+# LVT buffers, and the clock wires estimated with M5's own resistance, since the
+# kit's default of 51 ohm/um overstates it more than twice.
+set clock_root_buffer BUFx12_ASAP7_75t_L
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set clock_tree_options {-sink_clustering_enable -repair_clock_nets}
+set clock_wire_layer M5
+
+# The SRAM clock pins lead the registers, which covers the SRAM's 50 ps hold.
+set sram_clock_buffer BUFx8_ASAP7_75t_L
+set sram_clock_lead_ps 50
+set sram_clock_offset_um 3.0  ;# channel buffer below the clock pins
+set sram_tap_reach_um 60
+
+# Hold is repaired a few ps beyond the constraint, for the extracted wires.
+set hold_margin_ps 5
+
 # REPORTS
 set bank_loop_start {u_lookup.x_hit_*}
 set slvt_share_limit 0.28

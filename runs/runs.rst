@@ -85,3 +85,14 @@ Area is cells and taps without SRAMs, in um2. Records are linked by name.
      - not run
      - 5,757
      - top_first_placement
+   * - cts-first
+     - fae_bank
+     - this record's commit
+     - clock tree (stopped)
+     - -21.5
+     -
+     - -51 (before repair)
+     - not run
+     - not run
+     -
+     - bank_first_clock_tree
