@@ -87,7 +87,7 @@ Area is cells and taps without SRAMs, in um2. Records are linked by name.
      - top_first_placement
    * - cts-first
      - fae_bank
-     - this record's commit
+     - 75d39b8
      - clock tree (stopped)
      - -21.5
      -
