@@ -172,6 +172,13 @@ module commit_latency;
     repeat (GAP) @(posedge clk);
   endtask
 
+  // The design's assertions are judged once the power-on reset has reached every flop.
+  initial begin
+    $assertoff;
+    repeat (7) @(posedge clk);
+    $asserton;
+  end
+
   initial begin
     if (!$value$plusargs("records=%s", path)) begin
       $display("CHECK failed: no +records file");

@@ -526,7 +526,10 @@ count from the first rising edge of ``clk`` at which ``rst_n`` is low:
      - No transfer completes until the table clear after the release ends.
 
 Both port signals are closed by ``clk``-driven flops, and no asynchronous
-path reaches any port, so no ``set_max_delay`` is needed. Other flops have a
+path reaches any port, so no ``set_max_delay`` is needed. The distribution
+registers (the core register, the spine register and each partition's input
+register) hold the reset active high, so flops that power up high keep the
+logic in reset until the synchronizer has caught up. Other flops have a
 synchronous reset or none, because ASAP7 scan flops have no asynchronous
 reset.
 

@@ -31,6 +31,14 @@ module fae_tb;
     forever #3.2 ts_clk = ~ts_clk;
   end
 
+  // The design's own assertions are judged only once the power-on reset has passed its
+  // synchronizer and distribution stages, because until then the flops hold power-up values.
+  initial begin
+    $assertoff;
+    repeat (7) @(posedge clk);
+    $asserton;
+  end
+
   fae_top dut (
     .clk            (clk),
     .rst_n          (rst_n),

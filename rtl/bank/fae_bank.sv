@@ -33,7 +33,8 @@ module fae_bank
 
   // INPUT REGISTERS
 
-  logic                             bank_rst_n;   // distributed reset, one more stage
+  logic                             bank_reset;   // distributed reset, one more stage
+  logic                             bank_rst_n;
   logic [2:0]                       bank_id_q;
   logic [LANES-1:0]                 valid_q;
   logic                             mark_q;
@@ -50,10 +51,13 @@ module fae_bank
   logic [ID_W-1:0]                  mark_id_q;
   logic                             mark_merged_q;
 
+  // The stage holds the reset active high, so a flop that powers up high keeps the bank in reset.
   always_ff @(posedge clk) begin
-    bank_rst_n <= rst_n;
+    bank_reset <= !rst_n;
     bank_id_q  <= bank_id;
   end
+
+  assign bank_rst_n = !bank_reset;
 
   always_ff @(posedge clk) begin
     if (!bank_rst_n) begin
