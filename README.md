@@ -40,8 +40,8 @@ with ideal clocks.
 | Partition utilization | 53% routed | 52.1% placed on 156 x 132 um | place-156x132-cam8 |
 | Outline | 2:1 top, 12 um channels | 672 x 336 um, partitions 156 x 132 um | place-top |
 | SLVT share | at most 28% per level | 4.4% partition, 4.2% top | placed runs |
-| Mutants | 26 of 30, 14 of 20 in control | top 27 and 20, partition 30 and 18 | `signoff --only mutants` |
-| Coverage | 90% lines and branches | 100% lines, 99.4% branches | `signoff --only coverage` |
+| Mutants | 26 of 30, 14 of 20 in control | top 28 and 20, partition 30 and 18 | `signoff --only mutants`, 327b754 |
+| Coverage | 90% lines and branches | 100% lines, 99.4% branches | `signoff --only coverage`, 327b754 |
 | Four-state reset | no control output unknown | pass | `checks/four_state_reset.sh`, ffc8c5a |
 | Insertion delay, skew | at most 600 ps, 100 ps | partition tree, first attempt: 271 ps mean, 176 ps skew (stopped) | cts-first, 75d39b8 |
 | Clock transition 80 ps | clean | not run | |
@@ -57,7 +57,10 @@ bank_first_clock_tree); the export chain (+23.6 ps) and the credit loop
 the spine rather than at its centre; global routing shows overflow on M7 over
 the south partitions; the input queue adds a cycle, so only one cycle is left
 under the 13-cycle commit limit. The run records in `runs/` give the details.
-No `signoff/pending` list exists yet, because no whole sign-off run has been
+Sign-off previews on the placed databases (not a sign-off) passed size,
+structure and crossings at both levels; gate simulation failed only from the
+all-ones start, which commit 327b754 addresses and which has not been run
+again. No `signoff/pending` list exists yet, because no whole sign-off run has been
 made; it comes with the first routed databases.
 
 ## Layout of the repository
