@@ -18,7 +18,7 @@ OPENROAD := openroad -no_init -no_splash -exit
 STAMP := scripts/stamp.sh
 RUN := scripts/run_stage.sh
 
-.PHONY: all synth views partition-views floorplan pdn global_place resize place cts report times clean model FORCE
+.PHONY: all synth views partition-views floorplan pdn global_place resize place cts_tree cts report times clean model FORCE
 .DELETE_ON_ERROR:
 
 all: fae_bank-report fae_top-synth
@@ -83,9 +83,12 @@ $(eval $(call openroad_stage,resize,resize,3_2_resize,3_1_global_place.odb,\
 $(eval $(call openroad_stage,place,detail_place,3_place,3_2_resize.odb,$(SDC)))
 
 # CLOCK TREE
-# The stage writes its own reports at both corners.
-$(eval $(call openroad_stage,cts,cts,4_cts,3_place.odb,\
-  $(SETTINGS):CLOCK\ TREE $(SETTINGS):REPAIR $(SETTINGS):PINS $(SDC)))
+# The tree and its timing repair are two stages, so that a repair change restarts
+# from the tree. Both write their own reports at both corners.
+$(eval $(call openroad_stage,cts_tree,cts,4_1_cts_tree,3_place.odb,\
+  $(SETTINGS):CLOCK\ TREE $(SETTINGS):PINS $(SDC)))
+$(eval $(call openroad_stage,cts,cts_repair,4_cts,4_1_cts_tree.odb,\
+  $(SETTINGS):CLOCK\ TREE $(SETTINGS):REPAIR $(SDC)))
 
 # REPORTS
 $(BUILD)/reports/3_place.stamp: $(BUILD)/3_place.stamp FORCE

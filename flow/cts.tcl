@@ -5,8 +5,6 @@ set reports $build/reports
 file mkdir $reports
 
 # SESSION
-# Both corners are loaded, so that setup is repaired at the slow corner and hold at
-# the fast one in the same pass.
 define_corners slow fast
 source $kit/liberty_suppressions.tcl
 foreach corner {slow fast} {
@@ -22,6 +20,61 @@ set_wire_rc -clock -layer $clock_wire_layer
 set_dont_use $dont_use
 set_thread_count $::env(NUM_THREADS)
 set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set clock_net [[$block findBTerm $clock_port] getNet]
+
+proc centroid {insts} {
+  set x 0.0
+  set y 0.0
+  foreach inst $insts {
+    set box [$inst getBBox]
+    set x [expr {$x + ([$box xMin] + [$box xMax]) / 2.0}]
+    set y [expr {$y + ([$box yMin] + [$box yMax]) / 2.0}]
+  }
+  return [list [expr {round($x / [llength $insts])}] [expr {round($y / [llength $insts])}]]
+}
+
+proc clock_buffer {name master location input_net} {
+  set inst [odb::dbInst_create $::block [[ord::get_db] findMaster $master] $name]
+  $inst setLocation {*}$location
+  $inst setPlacementStatus PLACED
+  set net [odb::dbNet_create $::block ${name}_net]
+  $net setSigType CLOCK
+  [$inst findITerm Y] connect $net
+  [$inst findITerm A] connect $input_net
+  return $net
+}
+
+proc move_loads {iterms net} {
+  foreach iterm $iterms {
+    $iterm disconnect
+    $iterm connect $net
+  }
+}
+
+# Cells that the script adds to the clock network are timed as clock only once the
+# clock is defined again. The port delays take no reference pin until the tree is
+# declared built at the end, so the constraints can be read again here.
+proc define_clocks {} {
+  read_sdc constraints/$::env(LEVEL).func.sdc
+  unset_case_analysis [get_ports scan_en]
+  set_propagated_clock [all_clocks]
+  estimate_parasitics -placement
+}
+
+# A chain of delay buffers at the loads, between their net and them
+proc delay_chain {name loads stages} {
+  set net [[lindex $loads 0] getNet]
+  set insts {}
+  foreach iterm $loads {
+    lappend insts [$iterm getInst]
+  }
+  set location [centroid $insts]
+  for {set stage 0} {$stage < $stages} {incr stage} {
+    set net [clock_buffer ${name}_$stage $::clock_delay_buffer $location $net]
+  }
+  move_loads $loads $net
+}
 
 # SRAM CLOCK PINS
 # The SRAMs are taken off the clock net here and hung on a branch of their own
@@ -32,208 +85,227 @@ foreach pin $sram_clock_pins {
   disconnect_pin $clock_port $pin
 }
 
-# CLOCK TREE
-clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers {*}$clock_tree_options
-set_propagated_clock [all_clocks]
-estimate_parasitics -placement
+# GATE LEVEL
+# Each clock gate drives only the root buffer of its own subtree, so it is moved to
+# the centre of its registers and resized to the kit's LVT gate (see the settings).
+set gates {}
+set ungated {}
+foreach iterm [$clock_net getITerms] {
+  if {[string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+    lappend gates [$iterm getInst]
+  } else {
+    lappend ungated $iterm
+  }
+}
+
+proc region {location} {
+  lassign $location x y
+  set column 0
+  foreach edge $::clock_region_x_um {
+    if {$x >= $edge * $::dbu} { incr column }
+  }
+  set row 0
+  foreach edge $::clock_region_y_um {
+    if {$y >= $edge * $::dbu} { incr row }
+  }
+  return ${column}_$row
+}
+
+set regions {}
+foreach gate $gates {
+  set registers {}
+  foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend registers [$iterm getInst]
+    }
+  }
+  set location [centroid $registers]
+  replace_cell [get_cells [$gate getName]] $clock_gate_cell
+  $gate setLocation {*}$location
+  dict lappend regions [region $location] gate $gate
+}
+foreach iterm $ungated {
+  dict lappend regions [region [centroid [list [$iterm getInst]]]] register $iterm
+}
+
+# TRUNK
+# The port feeds one root buffer at the pin for each region of the core, and each root
+# buffer drives the wire to its region's tap alone. With a single root buffer for all
+# taps, the far taps' inputs saw over 100 ps of transition. A tap drives the region's
+# clock gates and one buffer for its ungated registers.
+set port_box [lindex [[lindex [[$block findBTerm $clock_port] getBPins] 0] getBoxes] 0]
+set root_location [list [expr {([$port_box xMin] + [$port_box xMax]) / 2}] [expr {[$port_box yMax] + 2 * $dbu}]]
+
+set branches {}
+set subtree_nets {}
+dict for {region members} $regions {
+  set region_gates {}
+  set region_registers {}
+  foreach {kind member} $members {
+    if {$kind eq "gate"} {
+      lappend region_gates $member
+    } else {
+      lappend region_registers $member
+    }
+  }
+  set register_insts {}
+  foreach iterm $region_registers {
+    lappend register_insts [$iterm getInst]
+  }
+  set root_net [clock_buffer clock_root_$region $clock_root_buffer $root_location $clock_net]
+  set tap_net [clock_buffer clock_tap_$region $clock_tap_buffer [centroid [concat $region_gates $register_insts]] $root_net]
+  foreach gate $region_gates {
+    move_loads [list [$gate findITerm CLK]] $tap_net
+    lappend branches [$gate findITerm CLK]
+    lappend subtree_nets [[[$gate findITerm GCLK] getNet] getName]
+  }
+  if {[llength $region_registers]} {
+    set ungated_net [clock_buffer clock_ungated_$region $clock_tap_buffer [centroid $register_insts] $tap_net]
+    move_loads $region_registers $ungated_net
+    lappend branches [[$block findInst clock_ungated_$region] findITerm A]
+    lappend subtree_nets [$ungated_net getName]
+  }
+}
+
+# SUBTREES
+# Only the nets below the gates and the ungated buffers get a tree, so the trunk
+# stays as built.
+clock_tree_synthesis -clk_nets [join $subtree_nets] -root_buf $clock_root_buffer \
+  -buf_list $clock_buffers {*}$clock_tree_options
+detailed_placement
+define_clocks
+
+# BRANCH BALANCE
+proc branch_registers {iterm} {
+  set found {}
+  set queue [list [$iterm getInst]]
+  while {[llength $queue]} {
+    set queue [lassign $queue inst]
+    foreach output [$inst getITerms] {
+      if {![$output isOutputSignal] || [$output getNet] eq "NULL"} continue
+      foreach load [[$output getNet] getITerms] {
+        if {![$load isInputSignal]} continue
+        if {[string match BUF* [[[$load getInst] getMaster] getName]]} {
+          lappend queue [$load getInst]
+        } else {
+          lappend found [$load getName]
+        }
+      }
+    }
+  }
+  return $found
+}
+
+proc register_arrivals {} {
+  lassign [::clock_arrival::measure $::clock_port] name pins means
+  set arrivals {}
+  dict for {pin corners} $pins {
+    dict set arrivals [[sta::sta_to_db_pin $pin] getName] [dict map {corner time} $corners {expr {$time * 1e12}}]
+  }
+  return $arrivals
+}
+
+proc branch_means {corner} {
+  set arrivals [register_arrivals]
+  set means {}
+  foreach branch $::branches {
+    set times {}
+    foreach name [branch_registers $branch] {
+      if {[dict exists $arrivals $name]} {
+        lappend times [dict get $arrivals $name $corner]
+      }
+    }
+    dict set means $branch [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+  }
+  return $means
+}
+
+# A branch whose registers' mean arrival at the slow corner lies more than half a
+# delay buffer before the target gets one more delay buffer ahead of its gate (or
+# ungated buffer) each pass. Each buffer drives a single pin, so that every stage adds
+# about the same delay.
+for {set pass 1} {$pass <= $clock_balance_passes} {incr pass} {
+  set means [branch_means slow]
+  set target [expr {min($clock_branch_target_ps, [tcl::mathfunc::max {*}[dict values $means]])}]
+  set early {}
+  dict for {branch mean} $means {
+    if {$target - $mean > $clock_delay_step_ps / 2.0} {
+      lappend early $branch
+    }
+  }
+  puts "balance pass $pass: target [format %.1f $target] ps, [llength $early] delay buffers"
+  if {![llength $early]} break
+  set index 0
+  foreach branch $early {
+    delay_chain clock_delay_${pass}_[incr index] [list $branch] 1
+  }
+  detailed_placement
+  define_clocks
+}
 
 # SRAM CLOCK BRANCH
 # Each pair of SRAMs that faces a channel gets a buffer in the channel below their
-# clock pins. Its input taps the tree net, within reach of the buffer, whose arrival
-# puts the SRAM pins nearest the lead before the registers' mean arrival at the slow
-# corner. The branch delay is measured once from the clock port and taken as fixed.
-# The SRAM pins count as unclocked until the clock is defined again, so the delay is
-# taken at the buffer's output, a few um from them.
-set ::clock_tree_built 1
-set dbu [$block getDbUnitsPerMicron]
-
-proc clock_arrival_ps {pin corner} {
-  sta::worst_slack -max
-  set arrivals [::clock_arrival::at_vertex [lindex [[get_pins $pin] vertices] 0] rise 1]
-  return [expr {[dict get $arrivals $::clock_port $corner] * 1e12}]
-}
-
+# clock pins. Both are fed from a buffer beside the tap nearest the SRAMs, in parallel
+# with that tap, because a wire from the root is too slow and one from the tap too late. Delay buffers ahead of each channel
+# buffer then put the SRAM pins the lead before the registers' mean arrival at the
+# slow corner.
 set sram_pins_by_x {}
 foreach pin $sram_clock_pins {
-  set box [[sta::sta_to_db_pin $pin] getBBox]
-  lappend sram_pins_by_x [list [get_full_name $pin] [expr {([$box xMin] + [$box xMax]) / 2}] [$box yMin]]
+  set iterm [sta::sta_to_db_pin $pin]
+  set box [$iterm getBBox]
+  lappend sram_pins_by_x [list $iterm [expr {([$box xMin] + [$box xMax]) / 2}] [$box yMin]]
 }
 set sram_pins_by_x [lsort -integer -index 1 $sram_pins_by_x]
-
-set channel_buffers {}
+lassign [centroid [lmap pin $sram_clock_pins {[sta::sta_to_db_pin $pin] getInst}]] sram_x sram_y
+set nearest {}
+foreach tap [lsearch -all -inline [lmap inst [$block getInsts] {$inst getName}] clock_tap_*] {
+  lassign [centroid [list [$block findInst $tap]]] x y
+  lappend nearest [list [expr {abs($x - $sram_x) + abs($y - $sram_y)}] $tap [list $x $y]]
+}
+lassign [lindex [lsort -real -index 0 $nearest] 0] distance tap location
+set sram_trunk_net [clock_buffer clock_sram_trunk $clock_tap_buffer $location [[[$block findInst $tap] findITerm A] getNet]]
 foreach side {west east} pair [list [lrange $sram_pins_by_x 0 1] [lrange $sram_pins_by_x 2 3]] {
   set x [expr {([lindex $pair 0 1] + [lindex $pair 1 1]) / 2}]
   set y [expr {min([lindex $pair 0 2], [lindex $pair 1 2]) - int($sram_clock_offset_um * $dbu)}]
-  set buffer sram_clock_$side
-  make_instance $buffer $sram_clock_buffer
-  make_net ${buffer}_net
-  connect_pin ${buffer}_net $buffer/Y
-  foreach pin $pair {
-    connect_pin ${buffer}_net [lindex $pin 0]
-  }
-  connect_pin $clock_port $buffer/A
-  place_inst -name $buffer -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] -status PLACED
-  dict set channel_buffers $side [list $x $y [lindex $pair 0 0]]
+  set net [clock_buffer sram_clock_$side $sram_clock_buffer [list $x $y] $sram_trunk_net]
+  move_loads [list [lindex $pair 0 0] [lindex $pair 1 0]] $net
 }
-estimate_parasitics -placement
-set register_mean [mean_clock_arrival $clock_port slow]
-set target [expr {$register_mean - $sram_clock_lead_ps}]
+define_clocks
 
-# Only buffers ahead of every clock gate can serve as taps.
-set taps {}
-set nets [list [[$block findBTerm $clock_port] getNet]]
-while {[llength $nets]} {
-  set nets [lassign $nets net]
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    if {![$iterm isInputSignal] || ![string match BUF* [[$inst getMaster] getName]]} continue
-    if {[string match sram_clock* [$inst getName]]} continue
-    set output [$inst findITerm Y]
-    if {[$output getNet] eq "NULL"} continue
-    lappend nets [$output getNet]
-    set box [$inst getBBox]
-    lappend taps [list [[$output getNet] getName] [$box xMin] [$box yMin] [clock_arrival_ps [$inst getName]/Y slow]]
-  }
-}
-
-dict for {side place} $channel_buffers {
-  lassign $place x y sram_pin
-  set branch_delay [expr {[clock_arrival_ps sram_clock_$side/Y slow] - [clock_arrival_ps sram_clock_$side/A slow]}]
-  set best {}
-  set best_error 1e9
-  foreach tap $taps {
-    lassign $tap net tap_x tap_y arrival
-    set distance [expr {(abs($tap_x - $x) + abs($tap_y - $y)) / double($dbu)}]
-    if {$distance > $sram_tap_reach_um} continue
-    set error [expr {abs($arrival + $branch_delay - $target)}]
-    if {$error < $best_error} {
-      set best $net
-      set best_error $error
+for {set pass 1} {$pass <= $clock_balance_passes} {incr pass} {
+  set target [expr {[mean_clock_arrival $clock_port slow] - $sram_clock_lead_ps}]
+  set added 0
+  foreach side {west east} {
+    set pin [lindex [lsort [lmap pin [get_pins -of_objects [get_nets sram_clock_${side}_net] -filter "direction == input"] {get_full_name $pin}]] 0]
+    set arrival [dict get [::clock_arrival::at_vertex [lindex [[get_pins $pin] vertices] 0] rise 1] $clock_port slow]
+    if {$target - $arrival * 1e12 > $clock_delay_step_ps / 2.0} {
+      delay_chain sram_clock_delay_${pass}_$side [list [[$block findInst sram_clock_$side] findITerm A]] 1
+      incr added
     }
   }
-  if {$best eq ""} {
-    puts "sram_clock_$side: no tree net within $sram_tap_reach_um um, fed from the clock port"
-    continue
-  }
-  disconnect_pin $clock_port sram_clock_$side/A
-  connect_pin $best sram_clock_$side/A
-  puts "sram_clock_$side taps $best"
+  if {!$added} break
+  detailed_placement
+  define_clocks
 }
-estimate_parasitics -placement
 
-# CONSTRAINTS AFTER THE TREE
-# The port budgets count from the registers' mean arrival, so the constraints are
-# read again now that the tree is built.
-read_sdc constraints/$::env(LEVEL).func.sdc
-unset_case_analysis [get_ports scan_en]
-set_propagated_clock [all_clocks]
-estimate_parasitics -placement
-
-# TIMING REPAIR
-repair_timing -setup -setup_margin $setup_margin_ps -repair_tns 100
-
-set before_hold {}
-foreach inst [$block getInsts] {
-  dict set before_hold [$inst getName] 1
-}
-repair_timing -hold -hold_margin $hold_margin_ps
-
-# DETAILED PLACEMENT
-detailed_placement
-optimize_mirroring
-check_placement -verbose
-
-# SUPPLIES
-global_connect
-
-estimate_parasitics -placement
-report_worst_slack -max
-report_worst_slack -min
-write_db $build/4_cts.odb
-
-# REPORTS
+# TREE REPORT
+set ::clock_tree_built 1
+define_clocks
+set summary [open $reports/4_1_cts_tree.branches.txt w]
 foreach corner {slow fast} {
-  set prefix $reports/4_cts_$corner
-  report_checks -path_delay max -scenes $corner -group_path_count 5 -format full_clock_expanded \
-    -fields {slew cap fanout input_pin} -digits 1 > $prefix.setup.rpt
-  report_checks -path_delay min -scenes $corner -group_path_count 5 -format full_clock_expanded \
-    -fields {slew cap fanout input_pin} -digits 1 > $prefix.hold.rpt
-  report_clock_skew -setup -scenes $corner -digits 1 > $prefix.skew.rpt
-  report_clock_skew -hold -scenes $corner -digits 1 >> $prefix.skew.rpt
-  report_clock_latency -scenes $corner -digits 1 > $prefix.latency.rpt
-}
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/4_cts.electrical.rpt
-
-set summary [open $reports/4_cts.summary.txt w]
-lassign [::clock_arrival::measure $clock_port] name register_pins means
-foreach corner {slow fast} {
-  set latencies {}
-  dict for {pin corners} $register_pins {
-    lappend latencies [expr {[dict get $corners $corner] * 1e12}]
+  set means [branch_means $corner]
+  dict for {branch mean} $means {
+    puts $summary [format "%s %-50s %6.1f" $corner [[$branch getInst] getName] $mean]
   }
-  set mean [expr {[dict get $means $corner] * 1e12}]
-  set low [tcl::mathfunc::min {*}$latencies]
-  set high [tcl::mathfunc::max {*}$latencies]
-  foreach {check delay} {setup max hold min} {
-    set path [find_timing_paths -path_delay $delay -scenes $corner]
-    puts $summary "${corner}_${check}_wns_ps [sta::format_time [$path slack] 1] at [get_full_name [$path pin]]"
-  }
-  puts $summary "${corner}_register_latency_ps min [format %.1f $low] mean [format %.1f $mean] max [format %.1f $high]"
-  puts $summary "${corner}_register_skew_ps [format %.1f [expr {$high - $low}]]"
-  foreach pin [lsort [get_full_name $sram_clock_pins]] {
-    set arrival [clock_arrival_ps $pin $corner]
-    puts $summary "${corner}_sram_clock_ps [format %.1f $arrival] lead [format %.1f [expr {$mean - $arrival}]] $pin"
+  set register_mean [mean_clock_arrival $clock_port $corner]
+  puts $summary [format "%s register_mean %6.1f" $corner $register_mean]
+  foreach pin [lsort [lmap pin $sram_clock_pins {get_full_name $pin}]] {
+    set arrival [dict get [::clock_arrival::at_vertex [lindex [[get_pins $pin] vertices] 0] rise 1] $clock_port $corner]
+    puts $summary [format "%s %-50s %6.1f lead %5.1f" $corner $pin [expr {$arrival * 1e12}] [expr {$register_mean - $arrival * 1e12}]]
   }
 }
-puts $summary "setup_tns_ps [format %.1f [sta::total_negative_slack -max]]"
-puts $summary "setup_violations [sta::endpoint_violation_count max]"
-puts $summary "hold_tns_ps [format %.1f [sta::total_negative_slack -min]]"
-puts $summary "hold_violations [sta::endpoint_violation_count min]"
-puts $summary "slew_violations [sta::max_slew_violation_count]"
-puts $summary "capacitance_violations [sta::max_capacitance_violation_count]"
-
-set clock_slew 0.0
-foreach pin [all_registers -clock_pins] {
-  set clock_slew [expr {max($clock_slew, [get_property $pin slew_max])}]
-}
-foreach pin [get_full_name $sram_clock_pins] {
-  set clock_slew [expr {max($clock_slew, [get_property [get_pins $pin] slew_max])}]
-}
-puts $summary "clock_pin_slew_max_ps [format %.1f $clock_slew]"
-
-set core [$block getCoreArea]
-set core_area [expr {[$core dx] * double([$core dy]) / $dbu / $dbu}]
-set areas [dict create cells 0.0 taps 0.0 macros 0.0 hold 0.0 clock 0.0]
-set counts [dict create cells 0 hold 0 clock 0]
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  set area [expr {[$master getWidth] * double([$master getHeight]) / $dbu / $dbu}]
-  if {[$master isBlock]} {
-    dict set areas macros [expr {[dict get $areas macros] + $area}]
-    continue
-  }
-  if {[string match TAPCELL* [$master getName]]} {
-    dict set areas taps [expr {[dict get $areas taps] + $area}]
-    continue
-  }
-  dict incr counts cells
-  dict set areas cells [expr {[dict get $areas cells] + $area}]
-  if {![dict exists $before_hold [$inst getName]]} {
-    dict incr counts hold
-    dict set areas hold [expr {[dict get $areas hold] + $area}]
-  }
-  if {[regexp {^(clkbuf|clkload|delaybuf|sram_clock)} [$inst getName]]} {
-    dict incr counts clock
-    dict set areas clock [expr {[dict get $areas clock] + $area}]
-  }
-}
-set used [expr {[dict get $areas cells] + [dict get $areas taps] + [dict get $areas macros]}]
-puts $summary "cells [dict get $counts cells]"
-puts $summary "cell_area_um2 [format %.1f [dict get $areas cells]]"
-puts $summary "clock_tree_cells [dict get $counts clock]"
-puts $summary "clock_tree_area_um2 [format %.1f [dict get $areas clock]]"
-puts $summary "hold_buffers [dict get $counts hold]"
-puts $summary "hold_buffer_area_um2 [format %.1f [dict get $areas hold]]"
-puts $summary "hold_buffer_share_pct [format %.2f [expr {100 * [dict get $areas hold] / [dict get $areas cells]}]]"
-puts $summary "utilization_pct [format %.1f [expr {100 * $used / $core_area}]]"
 close $summary
+report_clock_latency -scenes slow -digits 1 > $reports/4_1_cts_tree.latency.rpt
+report_clock_latency -scenes fast -digits 1 >> $reports/4_1_cts_tree.latency.rpt
+
+write_db $build/4_1_cts_tree.odb

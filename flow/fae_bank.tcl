@@ -54,16 +54,33 @@ set slew_margin_pct 10
 # CLOCK TREE
 # LVT buffers, and the clock wires estimated with M5's own resistance, since the
 # kit's default of 51 ohm/um overstates it more than twice.
-set clock_root_buffer BUFx12_ASAP7_75t_L
+set clock_root_buffer BUFx16f_ASAP7_75t_L
+set clock_tap_buffer BUFx16f_ASAP7_75t_L
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
-set clock_tree_options {-sink_clustering_enable -repair_clock_nets}
+set clock_tree_options {-sink_clustering_enable -repair_clock_nets -apply_ndr none}
 set clock_wire_layer M5
 
+# Trunk taps, one per region between these edges: the input queue and lanes (west),
+# the lookup (middle), the export queue (east), and two rows of CAM and write buffer
+set clock_region_x_um {52 104}
+set clock_region_y_um {44 64}
+
+# The RTL's gates are ICGx1 in RVT. The tree resizes them to the LVT ICGx2, because each
+# now drives the root of its own subtree and sits on every gated register's clock path.
+# The dont_use list bars ICG cells only from synthesis mapping.
+set clock_gate_cell ICGx2_ASAP7_75t_L
+
+# Branches earlier than the target get delay buffers. The CAM branches, the farthest
+# from the pin, arrive near 240 ps and are left as they are.
+set clock_branch_target_ps 220
+set clock_delay_buffer BUFx4_ASAP7_75t_L
+set clock_delay_step_ps 25
+set clock_balance_passes 4
+
 # The SRAM clock pins lead the registers, which covers the SRAM's 50 ps hold.
-set sram_clock_buffer BUFx8_ASAP7_75t_L
+set sram_clock_buffer BUFx24_ASAP7_75t_L  ;# two SRAM clock pins of about 25 fF each
 set sram_clock_lead_ps 50
 set sram_clock_offset_um 3.0  ;# channel buffer below the clock pins
-set sram_tap_reach_um 60
 
 # Hold is repaired a few ps beyond the constraint, for the extracted wires.
 set hold_margin_ps 5

@@ -96,3 +96,14 @@ Area is cells and taps without SRAMs, in um2. Records are linked by name.
      - not run
      -
      - bank_first_clock_tree
+   * - cts
+     - fae_bank
+     - this record's commit
+     - clock tree and repair
+     - +4.1
+     - 0
+     - +0.3
+     - not run
+     - not run
+     - 5,233
+     - bank_clock_tree

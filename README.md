@@ -43,16 +43,16 @@ with ideal clocks.
 | Mutants | 26 of 30, 14 of 20 in control | top 28 and 20, partition 30 and 18 | `signoff --only mutants`, 327b754 |
 | Coverage | 90% lines and branches | 100% lines, 99.4% branches | `signoff --only coverage`, 327b754 |
 | Four-state reset | no control output unknown | pass | `checks/four_state_reset.sh`, ffc8c5a |
-| Insertion delay, skew | at most 600 ps, 100 ps | partition tree, first attempt: 271 ps mean, 176 ps skew (stopped) | cts-first, 75d39b8 |
+| Insertion delay, skew | at most 600 ps, 100 ps (partition share 230 ps) | partition only: 225 ps mean, 33 ps skew at SS; top tree not built | cts (partition) |
 | Clock transition 80 ps | clean | not run | |
 | Static IR drop | 0.7% partition, 1.3% top | not run | |
-| Hold buffers | under 8% of cell area | not run | |
+| Hold buffers | under 8% of cell area | 4.7% in the partition after the tree; top not run | cts (partition) |
 | Routing, DRC, LVS, antennas | clean | not run | |
 | ECO revision (10 ps hold, 90 ps data slew) | clean | not started | |
 
-Known open points: the partition's clock tree misses its 230 ps latency and
-skew targets because the clock gates get a tree of their own (run record
-bank_first_clock_tree); the export chain (+23.6 ps) and the credit loop
+Known open points: the partition's tree raises its utilization to 54.9%,
+above the 53% the routed partition must hold (run record bank_clock_tree);
+the export chain (+23.6 ps) and the credit loop
 (+95.7 ps) are the thinnest top paths; the crossbar sits at the west end of
 the spine rather than at its centre; global routing shows overflow on M7 over
 the south partitions; the input queue adds a cycle, so only one cycle is left
