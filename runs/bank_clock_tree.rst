@@ -4,7 +4,7 @@ Partition clock tree, second attempt
 The first tree (run record bank_first_clock_tree) left the 39 clock gates on
 a tree of their own, with 271 ps mean latency and 176 ps skew at SS. This run
 builds the gate level by hand and lets the tree builder balance only what lies
-below it. RTL of commit 327b754, flow of this record's commit,
+below it. RTL of commit 327b754, flow of commit a40af9f,
 ``make fae_bank-cts NUM_THREADS=8``; the stages are ``4_1_cts_tree`` (199 s)
 and ``4_cts`` (repair, 288 s).
 

@@ -98,7 +98,7 @@ Area is cells and taps without SRAMs, in um2. Records are linked by name.
      - bank_first_clock_tree
    * - cts
      - fae_bank
-     - this record's commit
+     - a40af9f
      - clock tree and repair
      - +4.1
      - 0
