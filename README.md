@@ -20,9 +20,10 @@ around the 60 um spine (run place-top, commit 3f9b09e).*
 
 The design is **not signed off**. Both levels are placed at 1.0 GHz on the
 designed floorplan with the full RTL at `CAM_DEPTH` 8, the testbench passes
-all twelve runs, and mutants and coverage pass. Clock trees, routing, GDS,
-the hand-off views and the whole `signoff run` at either level are not done
-yet, so no figure below is a sign-off figure. Figures come from commit 3f9b09e
+all twelve runs, and mutants and coverage pass. The partition has a clock
+tree with repair; the top's tree, routing, GDS, the hand-off views and the
+whole `signoff run` at either level are not done yet, so no figure below is a
+sign-off figure. Figures come from commit 3f9b09e
 unless the row says otherwise; placement figures are estimates from placement
 with ideal clocks.
 
