@@ -28,6 +28,20 @@ set_dont_use $dont_use
 set_thread_count $::env(NUM_THREADS)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+
+# A level may ask for a wider hold margin at the registers that some input ports feed,
+# as a larger hold uncertainty at their clock pins (port_hold_margin in its settings).
+if {[info exists port_hold_margin]} {
+  set port_registers {}
+  foreach path [find_timing_paths -from [get_ports [dict get $port_hold_margin ports]] -path_delay min \
+      -group_path_count 100000 -endpoint_path_count 1 -unique_paths_to_endpoint] {
+    lappend port_registers [get_cells -of_objects [$path pin]]
+  }
+  set port_clock_pins [get_pins -of_objects $port_registers -filter "is_register_clock"]
+  set_clock_uncertainty -hold [dict get $port_hold_margin uncertainty_ps] $port_clock_pins
+  puts "hold uncertainty [dict get $port_hold_margin uncertainty_ps] ps at [llength $port_clock_pins] port registers"
+}
+
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
@@ -38,7 +52,9 @@ set before_hold {}
 foreach inst [$block getInsts] {
   dict set before_hold [$inst getName] 1
 }
+if {[info exists hold_delay_cells]} { unset_dont_use [get_lib_cells $hold_delay_cells] }
 repair_timing -hold -hold_margin $hold_margin_ps
+if {[info exists hold_delay_cells]} { set_dont_use [get_lib_cells $hold_delay_cells] }
 
 # DETAILED PLACEMENT
 # Legalizing some 3,000 hold buffers moves cells by up to 13 um, which leaves a few ps
@@ -46,7 +62,9 @@ repair_timing -hold -hold_margin $hold_margin_ps
 detailed_placement
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $setup_margin_ps -repair_tns 100
+if {[info exists hold_delay_cells]} { unset_dont_use [get_lib_cells $hold_delay_cells] }
 repair_timing -hold -hold_margin $hold_margin_ps
+if {[info exists hold_delay_cells]} { set_dont_use [get_lib_cells $hold_delay_cells] }
 detailed_placement
 optimize_mirroring
 check_placement -verbose

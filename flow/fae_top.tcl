@@ -64,25 +64,30 @@ set south_regions {margin {336 342} columns01 {165 177} columns23 {324 336}}
 # join the rails and the partitions' M6 supply pins, and an M8 and M9 mesh above.
 set rail_width 0.018
 set strap7 {width 0.544 spacing 0.96 pitch 10.8 offset 2.0}
-set strap8 {width 1.6 spacing 22.4 pitch 48.0 offset 11.2}
-set strap9 {width 1.6 spacing 22.4 pitch 48.0 offset 11.2}
+# M8 and M9 carry power only. Each rail has a 1.8 um strap every 16 um on both, under
+# the kit's 2 um maximum width; at one 1.6 um strap every 48 um (route-top-3) the top
+# dropped 3.3%, most of it along the M9, M8 and M7 runs between the bumps and the
+# partitions' M6 pins.
+set strap8 {width 1.8 spacing 6.2 pitch 16.0 offset 11.2}
+set strap9 {width 1.8 spacing 6.2 pitch 16.0 offset 11.2}
 # pdngen's default V6 and V8 arrays break the cut spacing rules of the kit.
 set cut_pitch6 {0.34 0.08}
 set cut_pitch8 0.114
 
 # Bumps feed the mesh where the M9 and M8 straps of one supply cross, every 48 um in
-# both directions. Strap offsets are to the centre line, and pdngen puts VSS first in
-# each pair, so VSS bumps sit at the first crossing and VDD bumps 24 um north-east of
-# them. Each bump's 16 um pad lands on the M9 strap along its whole width, so sign-off
+# both directions, which is every third crossing. Strap offsets are to the centre line,
+# and pdngen puts VSS first in each pair, so VSS bumps sit at the first crossing and VDD
+# bumps 24 um north-east of them, on a VDD crossing since 24 = 8 + 16. Each bump's 16 um pad lands on the M9 strap along its whole width, so sign-off
 # feeds the strap at points along that length.
+set bump_pitch_um 48.0
 set bump_pad_um 16.0
 set bump_feed_step_um 2.0
 set bumps {}
 foreach {net shift} {VSS 0.0 VDD 24.0} {
   for {set x [expr {$core_margin + [dict get $strap9 offset] + $shift}]} \
-      {$x < [lindex $die_size 0] - $core_margin} {set x [expr {$x + [dict get $strap9 pitch]}]} {
+      {$x < [lindex $die_size 0] - $core_margin} {set x [expr {$x + $bump_pitch_um}]} {
     for {set y [expr {$core_margin + [dict get $strap8 offset] + $shift}]} \
-        {$y < [lindex $die_size 1] - $core_margin} {set y [expr {$y + [dict get $strap8 pitch]}]} {
+        {$y < [lindex $die_size 1] - $core_margin} {set y [expr {$y + $bump_pitch_um}]} {
       lappend bumps [list $net [format %.3f $x] [format %.3f $y]]
     }
   }
@@ -114,6 +119,29 @@ set slew_margin_pct 10
 # The whole reroute after the routed repair took up to 26 ps from the export chain, which
 # ended 11 ps short against a 15 ps margin.
 set routed_setup_margin_ps 25
+
+# Detailed routing took some nets from under the limit at global route to up to 187 ps
+# at SS, so the global-route repair buffers to a 30% slew margin. The routed repair
+# splits nets whose new parts carry no parasitics until the reroute: in route-top-3 its
+# BUFx2 repeaters left 14 pins over the limit after the reroute, and at a 30% margin there
+# (route-top-4) its 677 small repeaters cost the lanes into u_bank3 51 ps. It buffers with
+# BUFx4 and larger.
+set grt_slew_margin_pct 30
+set routed_repair_dont_use {*/BUFx2_ASAP7_75t_* */BUFx3_ASAP7_75t_*}
+
+# Hold repair keeps to the smallest buffer. Most of the top's hold buffers mend the scan
+# and data paths between neighbouring flops below different clock gates, where the early
+# and late derates on some 100 ps of uncommon tree leave 10 to 15 ps to mend. With the
+# kit's delay cells freed (hold_delay_cells), the repair took HB4xp67 cells of some 36 ps
+# at FF and 116 ps at SS, and the share rose from 10.5% (route-top-3) to 11.3% (route-top-4,
+# which also widened the margin at the port registers, below).
+
+# Registers fed by the record and export input ports are repaired to a wider hold margin.
+# Their budgets count from the registers' mean clock arrival, which on the flat design
+# (partition registers included) falls 16 ps later at FF than on the top alone, so
+# route-top-3 met hold at the top by 9 ps and missed it flat by 7 ps. The margin is a
+# larger hold uncertainty at these registers' clock pins, in the flow only.
+set port_hold_margin {ports {rec_valid rec_data* exp_ready} uncertainty_ps 22}
 
 # South pin nets get repeaters in the nearest channel at mid-row and just below the
 # spine, so that no stretch is longer than about 75 um.

@@ -24,6 +24,18 @@ source $kit/setRC.tcl
 set_dont_use $dont_use
 set_thread_count $::env(NUM_THREADS)
 set_propagated_clock [all_clocks]
+# A level may ask for a wider hold margin at the registers that some input ports feed,
+# as a larger hold uncertainty at their clock pins (port_hold_margin in its settings).
+if {[info exists port_hold_margin]} {
+  set port_registers {}
+  foreach path [find_timing_paths -from [get_ports [dict get $port_hold_margin ports]] -path_delay min \
+      -group_path_count 100000 -endpoint_path_count 1 -unique_paths_to_endpoint] {
+    lappend port_registers [get_cells -of_objects [$path pin]]
+  }
+  set port_clock_pins [get_pins -of_objects $port_registers -filter "is_register_clock"]
+  set_clock_uncertainty -hold [dict get $port_hold_margin uncertainty_ps] $port_clock_pins
+  puts "hold uncertainty [dict get $port_hold_margin uncertainty_ps] ps at [llength $port_clock_pins] port registers"
+}
 
 # GLOBAL ROUTE
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_routing_layers
@@ -41,9 +53,16 @@ report_worst_slack -min
 # repaired first, hold last, and the design is routed again. The incremental router
 # stopped on the top during repair (GRT-0228, an edge usage of 65535), so the second
 # global route is a whole one.
-repair_design -slew_margin $slew_margin_pct
+# A level may ask for a wider slew margin here (grt_slew_margin_pct), since detailed
+# routing lengthens some nets beyond their global routes.
+if {![info exists grt_slew_margin_pct]} {
+  set grt_slew_margin_pct $slew_margin_pct
+}
+repair_design -slew_margin $grt_slew_margin_pct
 repair_timing -setup -setup_margin $setup_margin_ps -repair_tns 100
+if {[info exists hold_delay_cells]} { unset_dont_use [get_lib_cells $hold_delay_cells] }
 repair_timing -hold -hold_margin $hold_margin_ps
+if {[info exists hold_delay_cells]} { set_dont_use [get_lib_cells $hold_delay_cells] }
 detailed_placement
 global_route -congestion_iterations 100 -congestion_report_file $reports/5_1_congestion_repair.rpt
 

@@ -33,6 +33,19 @@ extract_routed $build/5_2_route.spef
 foreach corner {slow fast} {
   read_spef -corner $corner $build/5_2_route.spef
 }
+
+# A level may ask for a wider hold margin at the registers that some input ports feed,
+# as a larger hold uncertainty at their clock pins (port_hold_margin in its settings).
+if {[info exists port_hold_margin]} {
+  set port_registers {}
+  foreach path [find_timing_paths -from [get_ports [dict get $port_hold_margin ports]] -path_delay min \
+      -group_path_count 100000 -endpoint_path_count 1 -unique_paths_to_endpoint] {
+    lappend port_registers [get_cells -of_objects [$path pin]]
+  }
+  set port_clock_pins [get_pins -of_objects $port_registers -filter "is_register_clock"]
+  set_clock_uncertainty -hold [dict get $port_hold_margin uncertainty_ps] $port_clock_pins
+  puts "hold uncertainty [dict get $port_hold_margin uncertainty_ps] ps at [llength $port_clock_pins] port registers"
+}
 report_worst_slack -max
 report_worst_slack -min
 report_check_types -max_slew -max_capacitance -violators
@@ -73,9 +86,16 @@ foreach gate $late_gates {
   puts "delay buffer ahead of $gate, enable slack now [get_property [get_pins $gate/ENA] slack_max] ps"
 }
 
+# A level may bar small buffers from this slew repair (routed_repair_dont_use): the
+# nets that it splits carry no parasitics until the reroute, so it cannot see that a
+# small buffer is too weak for the wire that it drives.
+if {[info exists routed_repair_dont_use]} { set_dont_use [get_lib_cells $routed_repair_dont_use] }
 repair_design -slew_margin $slew_margin_pct
+if {[info exists routed_repair_dont_use]} { unset_dont_use [get_lib_cells $routed_repair_dont_use] }
 repair_timing -setup -setup_margin $routed_setup_margin_ps -repair_tns 100 -skip_gate_cloning
+if {[info exists hold_delay_cells]} { unset_dont_use [get_lib_cells $hold_delay_cells] }
 repair_timing -hold -hold_margin $routed_hold_margin_ps
+if {[info exists hold_delay_cells]} { set_dont_use [get_lib_cells $hold_delay_cells] }
 
 set held {}
 foreach inst [$block getInsts] {
