@@ -63,21 +63,27 @@ set south_regions {margin {336 342} columns01 {165 177} columns23 {324 336}}
 # M1 and M2 rails in the spine, channels and margins, M7 straps over everything that
 # join the rails and the partitions' M6 supply pins, and an M8 and M9 mesh above.
 set rail_width 0.018
-set strap7 {width 0.544 spacing 0.96 pitch 10.8 offset 2.0}
-# M8 and M9 carry power only. Each rail has a 1.8 um strap every 16 um on both, under
-# the kit's 2 um maximum width; at one 1.6 um strap every 48 um (route-top-3) the top
-# dropped 3.3%, most of it along the M9, M8 and M7 runs between the bumps and the
-# partitions' M6 pins.
-set strap8 {width 1.8 spacing 6.2 pitch 16.0 offset 11.2}
-set strap9 {width 1.8 spacing 6.2 pitch 16.0 offset 11.2}
+# Sign-off draws each partition's current at the middle of each of its M6 supply pins,
+# so the drop peaks on a line down the middle of each partition. The M7 pitch, 171 um
+# (the partition pitch) over 32, puts a VSS and a VDD strap 0.75 um either side of that
+# line in every column, and the pairs stand 5.3 um apart.
+set strap7 {width 0.544 spacing 0.96 pitch 5.344 offset 3.496}
+# M8 and M9 carry power only. Each rail has a 1.9 um strap every 9.6 um on both, under
+# the kit's 2 um maximum width. One 1.6 um strap a rail every 48 um (route-top-3) dropped
+# 3.3% and one 1.8 um strap every 16 um (route-top-4) 2.05%, against 1.3%: most of the
+# drop lay in spreading each partition's 41 mA sideways from the middle of the partition
+# to the bump columns. On route-top-4's layout with the grid rebuilt, this mesh with the
+# 10.8 um M7 pitch read 1.27% and with the 5.344 um pitch 1.17% (sign-off ir).
+set strap8 {width 1.9 spacing 2.9 pitch 9.6 offset 11.2}
+set strap9 {width 1.9 spacing 2.9 pitch 9.6 offset 11.2}
 # pdngen's default V6 and V8 arrays break the cut spacing rules of the kit.
 set cut_pitch6 {0.34 0.08}
 set cut_pitch8 0.114
 
 # Bumps feed the mesh where the M9 and M8 straps of one supply cross, every 48 um in
-# both directions, which is every third crossing. Strap offsets are to the centre line,
+# both directions, which is every fifth crossing. Strap offsets are to the centre line,
 # and pdngen puts VSS first in each pair, so VSS bumps sit at the first crossing and VDD
-# bumps 24 um north-east of them, on a VDD crossing since 24 = 8 + 16. Each bump's 16 um pad lands on the M9 strap along its whole width, so sign-off
+# bumps 24 um north-east of them, on a VDD crossing since 24 = 4.8 + 2 x 9.6. Each bump's 16 um pad lands on the M9 strap along its whole width, so sign-off
 # feeds the strap at points along that length.
 set bump_pitch_um 48.0
 set bump_pad_um 16.0
@@ -136,12 +142,14 @@ set routed_repair_dont_use {*/BUFx2_ASAP7_75t_* */BUFx3_ASAP7_75t_*}
 # at FF and 116 ps at SS, and the share rose from 10.5% (route-top-3) to 11.3% (route-top-4,
 # which also widened the margin at the port registers, below).
 
-# Registers fed by the record and export input ports are repaired to a wider hold margin.
+# Registers fed by the record input ports are repaired to a wider hold margin.
 # Their budgets count from the registers' mean clock arrival, which on the flat design
 # (partition registers included) falls 16 ps later at FF than on the top alone, so
 # route-top-3 met hold at the top by 9 ps and missed it flat by 7 ps. The margin is a
-# larger hold uncertainty at these registers' clock pins, in the flow only.
-set port_hold_margin {ports {rec_valid rec_data* exp_ready} uncertainty_ps 22}
+# larger hold uncertainty at these registers' clock pins, in the flow only. exp_ready is
+# left out: its 550 ps budget into the 256 export registers has no room for the hold
+# buffers, and route-top-5, with it in, missed setup there by 32 ps.
+set port_hold_margin {ports {rec_valid rec_data*} uncertainty_ps 22}
 
 # South pin nets get repeaters in the nearest channel at mid-row and just below the
 # spine, so that no stretch is longer than about 75 um.
