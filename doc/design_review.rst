@@ -77,10 +77,12 @@ of passed names the commit of the bench run that showed it.
      - The spine's registers are balanced to the partition registers, using
        the latency in the partition's timing model.
      - insertion delay and skew script on flat timing
-     - skew passes on flat timing (88.3 ps route-top-2, 96.6 ps route-top-3,
-       limit 100 ps); the top registers sit about 36 ps after the partition
-       register mean, because the model's latency is its latest register,
-       and the insertion delay misses (run record top_route_2)
+     - open: skew passed on flat timing in route-top-2 (88.3 ps) and
+       route-top-3 (96.6 ps) and misses in route-top-6 (113.9 ps, limit
+       100 ps), whose spine root branch is slower on its denser M7 grid; the
+       top registers sit about 36 ps after the partition register mean,
+       because the model's latency is its latest register, and the insertion
+       delay misses (run records top_route_2 and top_route_3)
 
    * - DR-6
      - SRAM hold (about five buffers on each of 4 x 138 inputs, 200 um2) and
@@ -90,8 +92,10 @@ of passed names the commit of the bench run that showed it.
        bank's registers.
      - hold-buffer area script on every routed run
      - partition passes at 6.8% of cell area (route-bank-2); the top misses
-       at 9.5% (route-top-2) and 10.5% (route-top-3), most of it on scan
-       inputs, listed in signoff/pending
+       at 9.5% (route-top-2), 10.5% (route-top-3), 11.3% with the kit's
+       delay cells (route-top-4) and 12.8% (route-top-6), most of it between
+       flops under different clock gates, listed in signoff/pending (run
+       record top_route_3)
 
    * - DR-7
      - A core sized for 53% at synthesis routes at 55 to 58%, because cell
@@ -157,8 +161,9 @@ of passed names the commit of the bench run that showed it.
      - insertion delay and skew script on flat timing
      - open: the wide trunk reaches the partition pins at 331 ps at SS on
        the tree stage's estimate, and flat timing of the routed top puts the
-       latest register at 667.6 ps (route-top-2) and 689.9 ps (route-top-3)
-       against 600 ps (run record top_route_2)
+       latest register at 667.6 ps (route-top-2), 689.9 ps (route-top-3) and
+       764.5 ps (route-top-6) against 600 ps (run records top_route_2 and
+       top_route_3)
 
    * - DR-13
      - A query right after an interval mark reads the new table, while the

@@ -852,16 +852,18 @@ Power grid
 * Top: M7 straps over the partitions join their M6 pins, and an M8 and M9 mesh
   is fed at the chip's bump positions. The spine's rails reach the same mesh.
 
-The M8 and M9 straps are 1.8 um wide, one of each rail every 16 um, the VDD
-strap 8 um after the VSS one; the kit allows at most 2 um on these layers,
-and they carry no signals. We take the chip's bumps on a 48 um grid: a VSS
-bump over every third crossing of a VSS M9 strap with a VSS M8 strap, and a
-VDD bump 24 um to the north-east of it, over a VDD crossing, 98 bumps of each
-rail on the 684 x 342 um top. The first mesh, one 1.6 um strap of each rail
-every 48 um, dropped 3.3% in route-top-3: the partitions draw about 29 mW
-each, and most of the drop lay along the M9, M8 and M7 runs between the bumps
-and the partitions' M6 pins (M7 straps, 0.544 um every 10.8 um, carry each
-partition's current to the nearest M8 strap). Each bump's pad is taken
+The M8 and M9 straps are 1.9 um wide, one of each rail every 9.6 um, the VDD
+strap 4.8 um after the VSS one; the kit allows at most 2 um on these layers,
+and they carry no signals. The M7 straps are 0.544 um wide, one pair every
+5.344 um, which is the partition pitch (171 um) over 32, so that a VSS and a
+VDD strap run 0.75 um either side of each partition's middle line: sign-off
+draws a partition's current at the middle of each of its M6 pins. We take the
+chip's bumps on a 48 um grid: a VSS bump over every fifth crossing of a VSS
+M9 strap with a VSS M8 strap, and a VDD bump 24 um to the north-east of it,
+over a VDD crossing, 98 bumps of each rail on the 684 x 342 um top. The first
+mesh, one 1.6 um strap of each rail every 48 um, dropped 3.3% in route-top-3,
+and one 1.8 um strap every 16 um 2.05% in route-top-4 (run record
+top_route_3). Each bump's pad is taken
 as 16 um across, so it lands on the M9 strap along 16 um. Sign-off feeds each
 rail at points 2 um apart along that length on M9 (``scripts/bump_sources.tcl`` writes the list in
 the top's sign-off configuration). A partition is fed through its M6 pins.

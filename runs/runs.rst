@@ -173,3 +173,36 @@ Area is cells and taps without SRAMs, in um2. Records are linked by name.
      - 0 judged (deck pass)
      - 6,532.1
      - top_route_2
+   * - route-top-4
+     - fae_top
+     - intermediate, not committed
+     - GDS; flow report, sign-off ir
+     - -51.0
+     - -574.6
+     - +0.1
+     - 0
+     - 0 router markers
+     - 6,643.6
+     - top_route_3
+   * - route-top-5
+     - fae_top
+     - 99525f7
+     - GDS; flow report
+     - -32.2
+     - -465.8
+     - +6.0
+     - 0
+     - 0 router markers
+     - 6,802.5
+     - top_route_3
+   * - route-top-6
+     - fae_top
+     - 6191f12
+     - sign-off (whole run)
+     - -11.9
+     - -30.7
+     - +2.6
+     - 0
+     - 0 judged (deck pass)
+     - 6,821.9
+     - top_route_3

@@ -14,8 +14,7 @@ hardened partition `fae_bank`.
 <img src="runs/fae_top_route.png" width="500" alt="fae_top routed">
 
 *`fae_top` routed: eight `fae_bank` partitions in two rows around the 60 um
-spine, with the channel repeaters of the south pins (run route-top-3, flow of
-commit 8e60cc7, see the run table).*
+spine (run route-top-6, flow of commit 6191f12, see the run table).*
 
 ## Status
 
@@ -23,13 +22,13 @@ The partition `fae_bank` is **signed off**: its whole `signoff run` ends with
 SIGNOFF PASS (run route-bank-2, flow of commit df20ca8, figures recorded in
 `runs/signoff.csv`). The top `fae_top` is **not signed off**. It is routed
 with no router marker and streamed to GDS on the partition's signed-off
-views, and its whole `signoff run` (route-top-3) passes slack, DRC, LVS,
-levels and the other checks but electrical, ir and record. Open are the top's
-IR drop, the slews at the inputs of the channel repeaters, the insertion
-delay, the hold-buffer share and flat timing, each in `signoff/pending`. Top
-figures are from run route-top-3 (flow of commit 8e60cc7) unless a row names
-route-top-2 (flow of commit 1c4766f). `make signoff` was not run as one
-command for these figures; its steps were run one by one.
+views, and its whole `signoff run` of route-top-6 passes 27 checks, IR drop,
+DRC, LVS and levels among them, and fails slack (-11.9 ps at SS on 4 lane
+endpoints) and electrical (one clock spine pin at 135 ps). Open are those
+two, the insertion delay and skew, the hold-buffer share and flat timing,
+each in `signoff/pending`. Top figures are from run route-top-6 (flow of
+commit 6191f12) unless a row names another run. `make signoff` was not run as
+one command for these figures; its steps were run one by one.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -38,29 +37,32 @@ command for these figures; its steps were run one by one.
 | Commit latency | at most 13 cycles | 12 (four keys in one bank), 9 (one key) | `checks/commit_latency.sh` |
 | Partition cells | about 23,000 | 25,167 synthesized with scan ports | signoff size |
 | Partition setup at SS, hold at FF | clean | +3.4 ps, +2.3 ps (SIGNOFF PASS) | route-bank-2 |
-| Top setup at SS | clean | +3.4 ps (sign-off slack passes) | route-top-3 |
-| Top hold at FF | clean | +3.4 ps | route-top-3 |
-| Max transition 120 ps data, 80 ps clock | clean | partition clean; top 14 data pins over at SS, clean at TT and FF (miss) | route-top-3 |
+| Top setup at SS | clean | -11.9 ps, 4 lane endpoints into `u_bank7` and `u_bank3` (miss; +3.4 ps in route-top-3) | route-top-6 |
+| Top hold at FF | clean | +2.6 ps | route-top-6 |
+| Max transition 120 ps data, 80 ps clock | clean | partition clean; top 1 pin over (`clock_spine_1_1/A`, 135 ps at SS) (miss; 0 in route-top-5's flow report) | route-top-6 |
 | Partition utilization | 53% routed | 52.8% on 159 x 135 um | `checks/design_figures.sh`, route-bank-2 |
-| Outline | 2:1 top, 12 um channels | 684 x 342 um, partitions 159 x 135 um | route-top-3 |
+| Outline | 2:1 top, 12 um channels | 684 x 342 um, partitions 159 x 135 um | route-top-6 |
 | SLVT share | at most 28% per level | 4.7% partition, 4.3% top | `checks/design_figures.sh` |
-| Hold buffers | under 8% of cell area | 6.8% partition, 10.5% top (miss; 9.5% in route-top-2) | `checks/design_figures.sh` |
-| Insertion delay, skew | at most 600 ps, 100 ps | flat timing at SS: 689.9 ps (miss; 667.6 ps in route-top-2), skew 96.6 ps | `checks/flat_timing.sh`, route-top-3 |
-| Flat timing across the hierarchy | clean | setup -23.6 ps at SS (2 lane endpoints into `u_bank3`), hold -7.2 ps at FF (73 endpoints, record inputs) | `checks/flat_timing.sh`, route-top-3 |
-| Static IR drop | 0.7% partition, 1.3% top | partition 0.37%; top 3.30% VDD, 3.59% VSS (miss) | route-bank-2, route-top-3 |
-| Routing, DRC, LVS | clean | partition and top: 0 router markers, DRC and LVS pass | route-bank-2, route-top-3 |
+| Hold buffers | under 8% of cell area | 6.8% partition, 12.8% top (miss; best 9.5% in route-top-2) | `checks/design_figures.sh` |
+| Insertion delay, skew | at most 600 ps, 100 ps | flat timing at SS: 764.5 ps, skew 113.9 ps (miss; best 667.6 ps and 88.3 ps in route-top-2) | `checks/flat_timing.sh`, route-top-6 |
+| Flat timing across the hierarchy | clean | setup -22.8 ps at SS (12 endpoints in `u_bank3` and `u_bank7`), hold -16.9 ps at FF (4 export endpoints fed by `exp_ready`) | `checks/flat_timing.sh`, route-top-6 |
+| Static IR drop | 0.7% partition, 1.3% top | partition 0.37%; top 1.17% VDD, 1.18% VSS | route-bank-2, route-top-6 |
+| Routing, DRC, LVS | clean | partition and top: 0 router markers, DRC and LVS pass | route-bank-2, route-top-6 |
 | Scan shift through every chain | all chains | 12 partition chains, 107 top chains pass | `checks/scan_shift.sh --stage 6_final`, route-top-2 |
 | Mutants | 26 of 30, 14 of 20 in control | pass at both levels | signoff mutants |
 | Coverage | 90% lines and branches | passes at both levels | signoff coverage |
-| ECO figures (90 ps slew, 10 ps hold) | at most 4% of instances touched | 0.56% partition, 0.86% top miss them today | `checks/design_figures.sh` |
+| ECO figures (90 ps slew, 10 ps hold) | at most 4% of instances touched | 0.56% partition, 0.34% top miss them today | `checks/design_figures.sh` |
 
-The top's timing closes in sign-off with the partition's views, and the
-whole top run of route-top-3 fails only electrical (14 pins), ir and record
-(see the run record top_route_2). The top's IR drop
-needs a denser M8 and M9 mesh, the hold repair puts most of its buffers on
-scan inputs, and the latest register arrives about 90 ps after the 600 ps
-limit because the top's registers follow the partition model's latest
-register. These are the next work.
+The top's IR drop now passes on a denser grid: M7 straps on the partitions'
+middle lines every 5.344 um and an M8 and M9 mesh of 1.9 um straps every
+9.6 um (run record top_route_3). That M7 grid left the clock trunk's spine
+root branch slower, which brought the one slew pin and the later top
+registers on flat timing. The setup misses closed in a probe by swapping 46
+cells to their SLVT twins on the routed database, which has not yet been
+made a flow stage. Next: a repeater on the spine root's east branch (or the
+10.688 um M7 pitch, 1.27% of drop in a probe), the Vt-swap ECO stage, and a
+clock tree that shares the clock gates' delay chains so that hold repair
+needs fewer buffers.
 
 ## RTL freeze
 
