@@ -22,7 +22,7 @@ OPENROAD := openroad -no_init -no_splash -exit
 STAMP := scripts/stamp.sh
 RUN := scripts/run_stage.sh
 
-.PHONY: all synth views partition-views floorplan pdn global_place resize place cts_tree cts grt route route_repair final gds report report-cts report-final handoff signoff times clean model FORCE
+.PHONY: all synth views partition-views floorplan pdn global_place resize place cts_tree cts grt route route_repair vt_swap final gds report report-cts report-final handoff signoff times clean model FORCE
 .DELETE_ON_ERROR:
 
 all: fae_bank-report fae_top-synth
@@ -107,7 +107,10 @@ $(eval $(call openroad_stage,route,detail_route,5_2_route,5_1_grt.odb,$(SETTINGS
 # only the nets of the cells that changed are routed again.
 $(eval $(call openroad_stage,route_repair,route_repair,5_3_repair,5_2_route.odb,\
   $(SETTINGS):ROUTING $(SETTINGS):REPAIR $(SETTINGS):CLOCK\ TREE $(SDC) flow/extraction.tcl))
-$(eval $(call openroad_stage,final,final,6_final,5_3_repair.odb,flow/extraction.tcl))
+# The last setup misses are closed by Vt swaps on the routed database, an ECO that
+# moves no wire (flow/vt_swap.tcl).
+$(eval $(call openroad_stage,vt_swap,vt_swap,5_4_vt_swap,5_3_repair.odb,$(SETTINGS):VT\ SWAP $(SDC) flow/extraction.tcl))
+$(eval $(call openroad_stage,final,final,6_final,5_4_vt_swap.odb,flow/extraction.tcl))
 
 # STREAM
 # The kit's merge script streams the DEF with the cells' layouts. The SRAM model has
@@ -156,7 +159,9 @@ handoff: gds views
 # SIGN-OFF
 # Both levels from this checkout to GDS, the sign-off command on each (the partition
 # first, since the top's levels check reads its run), and the project's own checks.
-# Every step runs, and the summary counts the failures.
+# Every step runs, and the summary counts the failures. SIGNOFF_RECORD=--record makes
+# the sign-off runs write their figures to runs/signoff.csv, after a change that moves them.
+SIGNOFF_RECORD ?=
 SIGNOFF_RESULTS := build/make-signoff/results
 SIGNOFF_STEP = checks/ci_step.sh $(SIGNOFF_RESULTS)
 
@@ -164,8 +169,8 @@ signoff:
 	@rm -rf build/make-signoff && mkdir -p build/make-signoff
 	-@$(SIGNOFF_STEP) build-fae_bank $(MAKE) --no-print-directory handoff report-final LEVEL=fae_bank
 	-@$(SIGNOFF_STEP) build-fae_top $(MAKE) --no-print-directory handoff report-final LEVEL=fae_top
-	-@$(SIGNOFF_STEP) signoff-fae_bank signoff run signoff/fae_bank.toml -j $(SIGNOFF_JOBS)
-	-@$(SIGNOFF_STEP) signoff-fae_top signoff run signoff/fae_top.toml -j $(SIGNOFF_JOBS)
+	-@$(SIGNOFF_STEP) signoff-fae_bank signoff run signoff/fae_bank.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD)
+	-@$(SIGNOFF_STEP) signoff-fae_top signoff run signoff/fae_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD)
 	-@$(SIGNOFF_STEP) flat-timing checks/flat_timing.sh
 	-@$(SIGNOFF_STEP) flat-timing-fault checks/expect_failure.sh 'FAIL  setup func slow' env FLAT_OUT=build/flat_timing_fault \
 	  checks/flat_timing.sh --mode func --corner slow --fault checks/faults/clk_period_500.patch

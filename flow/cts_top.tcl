@@ -96,12 +96,15 @@ proc point_along {points distance} {
   return [lindex $points end]
 }
 
-proc clock_path {name points input_net} {
+proc clock_path {name points input_net {distance_um {}}} {
+  if {$distance_um eq {}} {
+    set distance_um $::clock_repeater_distance_um
+  }
   set length 0
   foreach from [lrange $points 0 end-1] to [lrange $points 1 end] {
     set length [expr {$length + abs([lindex $to 0] - [lindex $from 0]) + abs([lindex $to 1] - [lindex $from 1])}]
   }
-  set stages [expr {max(1, int(ceil($length / ($::clock_repeater_distance_um * double($::dbu)))))}]
+  set stages [expr {max(1, int(ceil($length / ($distance_um * double($::dbu)))))}]
   set net $input_net
   for {set stage 1} {$stage <= $stages} {incr stage} {
     set location [point_along $points [expr {$length * $stage / double($stages)}]]
@@ -125,10 +128,10 @@ proc sink_centroid {sinks} {
   return [list [expr {round($x / [llength $sinks])}] [expr {round($y / [llength $sinks])}]]
 }
 
-proc balanced_tree {name location input_net sinks} {
+proc balanced_tree {name location input_net sinks {distance_um {}}} {
   if {[llength $sinks] == 1} {
     lassign [lindex $sinks 0] child key
-    return [list $key [clock_path $name [list $location [list [lindex $location 0] [lindex $child 1]] $child] $input_net]]
+    return [list $key [clock_path $name [list $location [list [lindex $location 0] [lindex $child 1]] $child] $input_net $distance_um]]
   }
   set xs [lmap sink $sinks {lindex $sink 0 0}]
   set ys [lmap sink $sinks {lindex $sink 0 1}]
@@ -143,11 +146,11 @@ proc balanced_tree {name location input_net sinks} {
     lassign $location x y
     # Along the split axis first, so that mirrored halves get equal paths
     set corner [expr {$axis == 0 ? [list [lindex $child 0] $y] : [list $x [lindex $child 1]]}]
-    set net [clock_path ${name}$side [list $location $corner $child] $input_net]
+    set net [clock_path ${name}$side [list $location $corner $child] $input_net $distance_um]
     if {[llength $part] == 1} {
       lappend found [lindex $part 0 1] $net
     } else {
-      lappend found {*}[balanced_tree ${name}$side $child $net $part]
+      lappend found {*}[balanced_tree ${name}$side $child $net $part $distance_um]
     }
     incr side
   }
@@ -270,7 +273,10 @@ dict for {index members} $slices {
   }
   lappend tap_sinks [list [centroid $insts] $index]
 }
-set taps [balanced_tree clock_spine_ $centre $spine_root_net $tap_sinks]
+# The spine tree may take shorter steps than the trunk (clock_spine_repeater_distance_um),
+# since its nets run along the spine beside the denser M7 straps.
+set spine_distance_um [expr {[info exists clock_spine_repeater_distance_um] ? $clock_spine_repeater_distance_um : $clock_repeater_distance_um}]
+set taps [balanced_tree clock_spine_ $centre $spine_root_net $tap_sinks $spine_distance_um]
 
 set branches {}
 set subtree_nets {}

@@ -102,6 +102,17 @@ set sram_clock_offset_um 3.0  ;# channel buffer below the clock pins
 # Hold is repaired a few ps beyond the constraint, for the extracted wires.
 set hold_margin_ps 5
 
+# VT SWAP
+# Closure by Vt swaps on the routed database (flow/vt_swap.tcl): cells on paths under
+# the setup margin take their SLVT twins, and a swap that leaves a hold path through the
+# cell under the hold margin is taken back. Margins in ps, on the flow's extraction.
+# The partition met setup on the extracted wires after its routed repair, so only a
+# path that still misses there is swapped.
+set swap_setup_margin_ps 0
+set swap_hold_margin_ps 5
+set swap_passes 4
+set swap_path_count 200
+
 # REPORTS
 set bank_loop_start {u_lookup.x_hit_*}
 set slvt_share_limit 0.28

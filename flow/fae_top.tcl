@@ -177,6 +177,9 @@ set ts_clock_port ts_clk
 # the partition pins to 331 ps at SS with 22 ps of slew there, and 220 um made the
 # H-tree slew-bound and slower (360 to 384 ps).
 set clock_repeater_distance_um 160
+# The spine tree's steps are shorter: on the M7 grid every 5.344 um, the spine root's
+# 131 um east branch, in one step, reached 135 ps of slew at SS (route-top-6).
+set clock_spine_repeater_distance_um 80
 # The trunk rule doubles the spacing on M6 and M7. Their widths must come from the kit's
 # width table (0.032, 0.160, 0.288 um and up), and a double width breaks M6.W.3 and
 # M7.W.3, so the trunk takes the next legal width.
@@ -196,6 +199,19 @@ set clock_delay_step_ps {slow 25 fast 15}  ;# one delay buffer
 set clock_balance_passes 4
 
 set hold_margin_ps 5
+
+# VT SWAP
+# Closure by Vt swaps on the routed database (flow/vt_swap.tcl): cells on paths under
+# the setup margin take their SLVT twins, and a swap that leaves a hold path through the
+# cell under the hold margin is taken back. Margins in ps, on the flow's extraction.
+# The lane paths into the partitions missed sign-off by up to 11.9 ps after the routed
+# repair (route-top-6), and by 22.8 ps on flat timing, where the partitions' own trees
+# replace their timing models; a swap of 46 cells on them to their SLVT twins gained
+# 20.5 ps in a probe. The margin covers the flat reading's extra 11 ps.
+set swap_setup_margin_ps 20
+set swap_hold_margin_ps 5
+set swap_passes 4
+set swap_path_count 200
 
 # REPORTS
 set slvt_share_limit 0.28

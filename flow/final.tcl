@@ -6,7 +6,7 @@ set build $::env(BUILD)
 set reports $build/reports
 
 read_libraries slow
-read_db $build/5_3_repair.odb
+read_db $build/5_4_vt_swap.odb
 set_thread_count $::env(NUM_THREADS)
 
 # FILL
