@@ -109,7 +109,7 @@ $(eval $(call openroad_stage,route_repair,route_repair,5_3_repair,5_2_route.odb,
   $(SETTINGS):ROUTING $(SETTINGS):REPAIR $(SETTINGS):CLOCK\ TREE $(SDC) flow/extraction.tcl))
 # The last setup misses are closed by Vt swaps on the routed database, an ECO that
 # moves no wire (flow/vt_swap.tcl).
-$(eval $(call openroad_stage,vt_swap,vt_swap,5_4_vt_swap,5_3_repair.odb,$(SETTINGS):VT\ SWAP $(SDC) flow/extraction.tcl))
+$(eval $(call openroad_stage,vt_swap,vt_swap,5_4_vt_swap,5_3_repair.odb,$(SETTINGS):VT\ SWAP $(SDC) flow/extraction.tcl flow/extract_spef.tcl))
 $(eval $(call openroad_stage,final,final,6_final,5_4_vt_swap.odb,flow/extraction.tcl))
 
 # STREAM

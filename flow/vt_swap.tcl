@@ -32,7 +32,10 @@ set block [ord::get_db_block]
 set db [ord::get_db]
 
 # EXTRACTION
-extract_routed $build/5_3_repair.spef
+# In a session of its own, so that this database keeps the router's patches
+set env(EXTRACT_ODB) $build/5_3_repair.odb
+set env(EXTRACT_SPEF) $build/5_3_repair.spef
+exec openroad -no_init -no_splash -exit flow/extract_spef.tcl >@ stdout 2>@ stderr
 foreach corner {slow fast} {
   read_spef -corner $corner $build/5_3_repair.spef
 }
