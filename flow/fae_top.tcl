@@ -104,7 +104,12 @@ foreach {net shift} {VSS 0.0 VDD 24.0} {
 # time-sync flops chain 106.
 set scan_chain_limit 1000
 set scan_domains {clk {96 105} ts_clk {106 106}}
-set scan_block 10
+# Blocks hold flops of one clock gate each (scan_group_by_clock). With blocks of 10
+# flops cut by place alone, 3,822 of the 6,708 hold buffers of the tree stage's repair
+# (route-top-7) went to scan inputs, on links between flops under different gates, whose
+# clocks share only the spine taps.
+set scan_group_by_clock 1
+set scan_block 40
 
 # ROUTING
 # Signals route on M2 to M7, and M8 and M9 carry power only.

@@ -102,11 +102,37 @@ if {![info exists scan_domains]} {
     if {[llength $domain] > $scan_chains * $scan_chain_limit} {
       error "[llength $domain] $clock scan flops do not fit in $scan_chains chains of $scan_chain_limit"
     }
+    set blocks {}
+    if {[info exists scan_group_by_clock] && $scan_group_by_clock} {
+      # Each block holds flops of one clock net only (one clock gate's, or the ungated
+      # ones), cut from that net's flops in west-to-east order, and the blocks are then
+      # dealt in the order of their centres. A link then joins flops of two different
+      # gates only between blocks.
+      set groups {}
+      foreach flop $domain {
+        dict lappend groups [[[lindex $flop 0] findITerm CLK] getNet] $flop
+      }
+      set centred {}
+      dict for {net members} $groups {
+        for {set first 0} {$first < [llength $members]} {incr first $scan_block} {
+          set part [lrange $members $first [expr {$first + $scan_block - 1}]]
+          set x [expr {[tcl::mathop::+ {*}[lmap flop $part {lindex $flop 1}]] / double([llength $part])}]
+          lappend centred [list $x $part]
+        }
+      }
+      foreach entry [lsort -real -index 0 $centred] {
+        lappend blocks [lindex $entry 1]
+      }
+      puts "scan $clock: [llength $blocks] blocks on [dict size $groups] clock nets"
+    } else {
+      for {set first 0} {$first < [llength $domain]} {incr first $scan_block} {
+        lappend blocks [lrange $domain $first [expr {$first + $scan_block - 1}]]
+      }
+    }
     set outward [lrepeat $scan_chains {}]
     set back [lrepeat $scan_chains {}]
     set block_index 0
-    for {set first 0} {$first < [llength $domain]} {incr first $scan_block} {
-      set flops_in_block [lrange $domain $first [expr {$first + $scan_block - 1}]]
+    foreach flops_in_block $blocks {
       set turn [expr {$block_index % (2 * $scan_chains)}]
       if {$turn < $scan_chains} {
         lset outward $turn [concat [lindex $outward $turn] [lsort -integer -index 2 $flops_in_block]]
@@ -118,6 +144,9 @@ if {![info exists scan_domains]} {
     }
     for {set chain 0} {$chain < $scan_chains} {incr chain} {
       set order [concat [lindex $outward $chain] [lindex $back $chain]]
+      if {[llength $order] > $scan_chain_limit} {
+        error "chain [expr {$first_chain + $chain}] has [llength $order] flops, more than $scan_chain_limit"
+      }
       stitch_chain [expr {$first_chain + $chain}] [lmap flop $order {lindex $flop 0}]
     }
   }
