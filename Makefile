@@ -1,7 +1,8 @@
 LEVEL ?= fae_bank
-# Each level runs at its own fixed thread count, so that its runs repeat exactly.
+# Each level runs at its own fixed thread count, so that its runs repeat exactly. The top
+# runs at 8 threads, so that two runs fit side by side on the machine.
 BANK_THREADS ?= 8
-TOP_THREADS ?= 12
+TOP_THREADS ?= 8
 NUM_THREADS := $(if $(filter fae_top,$(LEVEL)),$(TOP_THREADS),$(BANK_THREADS))
 SIGNOFF_JOBS ?= 8
 CAM_DEPTH ?=

@@ -134,12 +134,13 @@ proc inst_hold_slack {name} {
   return $worst
 }
 
+# The worst slack over all path groups, in ps
 proc worst {kind} {
   set paths [find_timing_paths -path_delay $kind -group_path_count 1 -endpoint_path_count 1]
   if {![llength $paths]} {
     return "none"
   }
-  return [format %.1f [expr {[[lindex $paths 0] slack] * 1e12}]]
+  return [format %.1f [expr {[tcl::mathfunc::min {*}[lmap path $paths {$path slack}]] * 1e12}]]
 }
 
 set report [open $reports/5_4_vt_swap.txt w]
