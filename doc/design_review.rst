@@ -77,12 +77,12 @@ of passed names the commit of the bench run that showed it.
      - The spine's registers are balanced to the partition registers, using
        the latency in the partition's timing model.
      - insertion delay and skew script on flat timing
-     - open: skew passed on flat timing in route-top-2 (88.3 ps) and
-       route-top-3 (96.6 ps) and misses in route-top-6 (113.9 ps, limit
-       100 ps), whose spine root branch is slower on its denser M7 grid; the
-       top registers sit about 36 ps after the partition register mean,
-       because the model's latency is its latest register, and the insertion
-       delay misses (run records top_route_2 and top_route_3)
+     - open: skew passes on flat timing in route-top-7 (84.9 ps) and
+       route-top-8 (86.4 ps, limit 100 ps), after it missed in route-top-6
+       (113.9 ps) on a slower spine root branch, now repeated every 80 um;
+       the insertion delay misses (739.2 ps in route-top-8), since the
+       partition registers' own mean lies at 682.5 ps on flat timing (run
+       records top_route_2, top_route_3 and top_route_4)
 
    * - DR-6
      - SRAM hold (about five buffers on each of 4 x 138 inputs, 200 um2) and
@@ -91,11 +91,12 @@ of passed names the commit of the bench run that showed it.
      - The SRAM clock pins are on their own branch about 50 ps ahead of the
        bank's registers.
      - hold-buffer area script on every routed run
-     - partition passes at 6.8% of cell area (route-bank-2); the top misses
-       at 9.5% (route-top-2), 10.5% (route-top-3), 11.3% with the kit's
-       delay cells (route-top-4) and 12.8% (route-top-6), most of it between
-       flops under different clock gates, listed in signoff/pending (run
-       record top_route_3)
+     - passed: partition at 6.8% of cell area (route-bank-2), top at 6.2%
+       (route-top-8, commit c6688cf), with its scan chains in blocks of
+       flops under one clock gate each; before that the top missed at 9.5%
+       to 12.8% (route-top-2 to route-top-7), most of it on scan links
+       between flops under different clock gates (run records top_route_3
+       and top_route_4)
 
    * - DR-7
      - A core sized for 53% at synthesis routes at 55 to 58%, because cell
@@ -159,11 +160,11 @@ of passed names the commit of the bench run that showed it.
        kit's next legal width above the minimum), and a split of 330 ps top,
        230 ps partition and 40 ps spare.
      - insertion delay and skew script on flat timing
-     - open: the wide trunk reaches the partition pins at 331 ps at SS on
-       the tree stage's estimate, and flat timing of the routed top puts the
-       latest register at 667.6 ps (route-top-2), 689.9 ps (route-top-3) and
-       764.5 ps (route-top-6) against 600 ps (run records top_route_2 and
-       top_route_3)
+     - open: the wide trunk reaches the partition pins at 331 to 338 ps at
+       SS on the tree stage's estimate, and flat timing of the routed top puts
+       the latest register at 667.6 ps (route-top-2), 689.9 ps (route-top-3),
+       764.5 ps (route-top-6) and 739.2 ps (route-top-8) against 600 ps (run
+       records top_route_2, top_route_3 and top_route_4)
 
    * - DR-13
      - A query right after an interval mark reads the new table, while the

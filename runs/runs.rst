@@ -206,3 +206,25 @@ Area is cells and taps without SRAMs, in um2. Records are linked by name.
      - 0 judged (deck pass)
      - 6,821.9
      - top_route_3
+   * - route-top-7
+     - fae_top
+     - 05efe89
+     - GDS; sign-off timing groups
+     - +21.1
+     - 0
+     - +5.1
+     - 0
+     - 0 router markers
+     - 6,657.5
+     - top_route_4
+   * - route-top-8
+     - fae_top
+     - c6688cf
+     - sign-off (whole run, make signoff): SIGNOFF PASS
+     - +22.9
+     - 0
+     - +7.2
+     - 0
+     - 0 judged (deck pass)
+     - 6,316.9
+     - top_route_4

@@ -14,21 +14,29 @@ hardened partition `fae_bank`.
 <img src="runs/fae_top_route.png" width="500" alt="fae_top routed">
 
 *`fae_top` routed: eight `fae_bank` partitions in two rows around the 60 um
-spine (run route-top-6, flow of commit 6191f12, see the run table).*
+spine (run route-top-8, flow of commit c6688cf, see the run table).*
 
 ## Status
 
 The partition `fae_bank` is **signed off**: its whole `signoff run` ends with
 SIGNOFF PASS (run route-bank-2, flow of commit df20ca8, figures recorded in
-`runs/signoff.csv`). The top `fae_top` is **not signed off**. It is routed
-with no router marker and streamed to GDS on the partition's signed-off
-views, and its whole `signoff run` of route-top-6 passes 27 checks, IR drop,
-DRC, LVS and levels among them, and fails slack (-11.9 ps at SS on 4 lane
-endpoints) and electrical (one clock spine pin at 135 ps). Open are those
-two, the insertion delay and skew, the hold-buffer share and flat timing,
-each in `signoff/pending`. Top figures are from run route-top-6 (flow of
-commit 6191f12) unless a row names another run. `make signoff` was not run as
-one command for these figures; its steps were run one by one.
+`runs/signoff.csv`), and passed again with the same figures in the `make
+signoff` run below. The top `fae_top` is **signed off**: its whole `signoff
+run` ends with SIGNOFF PASS, 29 checks passed (run route-top-8, flow of
+commit c6688cf, figures recorded in `runs/signoff.csv`). Top figures are from
+run route-top-8 unless a row names another run.
+
+`make signoff SIGNOFF_RECORD=--record SIGNOFF_JOBS=12` ran as one command
+on a build folder that had been empty at the start of that work and was
+filled by `make handoff report-final` of the same flow for both levels; its
+build steps found the levels built and reran only the Vt-swap, fill, GDS and
+view stages, whose script had changed. Its two sign-off steps passed (the
+partition with 28 checks, the top with 29). Its steps after them were
+stopped at the session's time limit while flat timing ran: flat timing, the
+design figures and the scan shift were run one by one on the same build
+(figures below), the four-state reset and commit latency checks passed in
+`make ci` on a fresh clone of commit c6688cf (17 passed, 0 failed), and the
+flat-timing fault step was not run in this session.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -37,32 +45,31 @@ one command for these figures; its steps were run one by one.
 | Commit latency | at most 13 cycles | 12 (four keys in one bank), 9 (one key) | `checks/commit_latency.sh` |
 | Partition cells | about 23,000 | 25,167 synthesized with scan ports | signoff size |
 | Partition setup at SS, hold at FF | clean | +3.4 ps, +2.3 ps (SIGNOFF PASS) | route-bank-2 |
-| Top setup at SS | clean | -11.9 ps, 4 lane endpoints into `u_bank7` and `u_bank3` (miss; +3.4 ps in route-top-3) | route-top-6 |
-| Top hold at FF | clean | +2.6 ps | route-top-6 |
-| Max transition 120 ps data, 80 ps clock | clean | partition clean; top 1 pin over (`clock_spine_1_1/A`, 135 ps at SS) (miss; 0 in route-top-5's flow report) | route-top-6 |
+| Top setup at SS | clean | +22.9 ps (SIGNOFF PASS), worst at a lane into `u_bank3` | route-top-8 |
+| Top hold at FF | clean | +7.2 ps (SIGNOFF PASS) | route-top-8 |
+| Max transition 120 ps data, 80 ps clock | clean | partition clean; top: 0 pins over 120 ps (worst 113.6 ps at SS, a channel repeater input), register clock pins at most 24.6 ps at TT (SIGNOFF PASS); top clock trunk buffer inputs reach 106.2 ps at TT (`clock_ts_trunk__3/A`), above the 80 ps clock figure (miss, judged by sign-off only against 120 ps) | route-top-8 |
 | Partition utilization | 53% routed | 52.8% on 159 x 135 um | `checks/design_figures.sh`, route-bank-2 |
-| Outline | 2:1 top, 12 um channels | 684 x 342 um, partitions 159 x 135 um | route-top-6 |
-| SLVT share | at most 28% per level | 4.7% partition, 4.3% top | `checks/design_figures.sh` |
-| Hold buffers | under 8% of cell area | 6.8% partition, 12.8% top (miss; best 9.5% in route-top-2) | `checks/design_figures.sh` |
-| Insertion delay, skew | at most 600 ps, 100 ps | flat timing at SS: 764.5 ps, skew 113.9 ps (miss; best 667.6 ps and 88.3 ps in route-top-2) | `checks/flat_timing.sh`, route-top-6 |
-| Flat timing across the hierarchy | clean | setup -22.8 ps at SS (12 endpoints in `u_bank3` and `u_bank7`), hold -16.9 ps at FF (4 export endpoints fed by `exp_ready`) | `checks/flat_timing.sh`, route-top-6 |
-| Static IR drop | 0.7% partition, 1.3% top | partition 0.37%; top 1.17% VDD, 1.18% VSS | route-bank-2, route-top-6 |
-| Routing, DRC, LVS | clean | partition and top: 0 router markers, DRC and LVS pass | route-bank-2, route-top-6 |
-| Scan shift through every chain | all chains | 12 partition chains, 107 top chains pass | `checks/scan_shift.sh --stage 6_final`, route-top-2 |
+| Outline | 2:1 top, 12 um channels | 684 x 342 um, partitions 159 x 135 um | route-top-8 |
+| SLVT share | at most 28% per level | 4.7% partition, 4.6% top | `checks/design_figures.sh` |
+| Hold buffers | under 8% of cell area | 6.8% partition, 6.2% top (12.8% in route-top-6, 10.6% in route-top-7) | `checks/design_figures.sh`, route-top-8 |
+| Insertion delay, skew | at most 600 ps, 100 ps | flat timing at SS: 739.2 ps (miss; the partition registers' own mean is 682.5 ps), skew 86.4 ps | `checks/flat_timing.sh`, route-top-8 |
+| Flat timing across the hierarchy | clean | setup -0.2 ps at SS on 1 lane endpoint into `u_bank3` (miss), hold +1.8 ps at FF | `checks/flat_timing.sh`, route-top-8 |
+| Static IR drop | 0.7% partition, 1.3% top | partition 0.37%; top 1.17% VDD, 1.18% VSS | route-bank-2, route-top-8 |
+| Routing, DRC, LVS | clean | partition and top: 0 router markers, DRC and LVS pass | route-bank-2, route-top-8 |
+| Scan shift through every chain | all chains | 12 partition chains, 107 top chains pass | `checks/scan_shift.sh --stage 6_final`, route-top-8 |
 | Mutants | 26 of 30, 14 of 20 in control | pass at both levels | signoff mutants |
 | Coverage | 90% lines and branches | passes at both levels | signoff coverage |
-| ECO figures (90 ps slew, 10 ps hold) | at most 4% of instances touched | 0.56% partition, 0.34% top miss them today | `checks/design_figures.sh` |
+| ECO figures (90 ps slew, 10 ps hold) | at most 4% of instances touched | 0.56% partition, 0.35% top miss them today | `checks/design_figures.sh` |
 
-The top's IR drop now passes on a denser grid: M7 straps on the partitions'
-middle lines every 5.344 um and an M8 and M9 mesh of 1.9 um straps every
-9.6 um (run record top_route_3). That M7 grid left the clock trunk's spine
-root branch slower, which brought the one slew pin and the later top
-registers on flat timing. The setup misses closed in a probe by swapping 46
-cells to their SLVT twins on the routed database, which has not yet been
-made a flow stage. Next: a repeater on the spine root's east branch (or the
-10.688 um M7 pitch, 1.27% of drop in a probe), the Vt-swap ECO stage, and a
-clock tree that shares the clock gates' delay chains so that hold repair
-needs fewer buffers.
+Closure of the top (run record top_route_4): the spine tree now takes steps
+of at most 80 um, which took the one slew pin away; a closure stage swaps the
+cells of paths under 20 ps of setup to their SLVT twins on the routed
+database, with no wire moved (`flow/vt_swap.tcl`, 69 cells in route-top-8);
+and the top's scan chains are cut into blocks of 40 flops under one clock
+gate each, which took the hold buffers from 10.6% to 6.2% of cell area.
+Open: the insertion delay (the partition registers alone average 682.5 ps
+on flat timing at SS), flat setup on one lane (-0.2 ps) and the top's clock
+trunk buffer inputs above 80 ps, each in `signoff/pending`.
 
 ## RTL freeze
 
@@ -105,12 +112,15 @@ ASAP7 kit under `$FLOW_HOME/platforms/asap7`, and Debian's `rumur` for
   design figures of the placed partition, each also on a planted fault, and
   closes with a line `N passed, N failed`.
 - Flow: `make fae_bank-gds` and `make fae_top-gds` run a level from synthesis
-  to GDS (the top after the partition's views, `make fae_bank-views`);
+  to GDS (the top after the partition's views, `make fae_bank-views`), with
+  the closure stage of Vt swaps on the routed database (`vt_swap`) before fill;
   `make LEVEL-report-final` writes the final reports; `make times` lists
   stage times. `make handoff LEVEL=...` collects GDS, LEF, Liberty, netlist,
   SPEF and SDC under `build/handoff/`.
 - Sign-off: `make signoff` rebuilds both levels, runs `signoff run` on each,
   the partition first, and the project's own checks (flat timing with its
   planted fault, design figures, scan shift, four-state reset, commit latency).
-  It takes hours and runs outside CI.
+  It takes hours and runs outside CI. With `SIGNOFF_RECORD=--record` the
+  sign-off runs write their figures to `runs/signoff.csv`, after a change that
+  moves them.
 - Models: `make model` (outside CI, needs `rumur`).
