@@ -181,3 +181,24 @@ The clock trunk's buffer inputs (106.2 ps at TT here, 115.9 ps at SS at
 ``clock_trunk__4/A`` in route-top-7) lie above the specification's 80 ps
 clock transition, which no sign-off check judges on those pins; the item is
 listed in ``signoff/pending``.
+
+The run's summary (``build/make-signoff/results``):
+
+.. code-block:: text
+
+   PASS  build-fae_bank  (299 s)
+   PASS  build-fae_top  (427 s)
+   PASS  signoff-fae_bank  (724 s)
+   PASS  signoff-fae_top  (3629 s)
+   FAIL  flat-timing  (1283 s)
+   PASS  flat-timing-fault  (325 s)
+   PASS  figures-fae_bank  (51 s)
+   PASS  figures-fae_top  (65 s)
+   PASS  scan-shift  (279 s)
+   PASS  four-state  (7 s)
+   PASS  commit-latency  (12 s)
+   10 passed, 1 failed
+
+The build steps found both levels built by ``make handoff report-final`` of
+the same flow earlier on that build folder, which was empty at the start, and
+reran only the Vt-swap, fill, GDS and view stages, whose script had changed.

@@ -31,12 +31,12 @@ on a build folder that had been empty at the start of that work and was
 filled by `make handoff report-final` of the same flow for both levels; its
 build steps found the levels built and reran only the Vt-swap, fill, GDS and
 view stages, whose script had changed. Its two sign-off steps passed (the
-partition with 28 checks, the top with 29). Its steps after them were
-stopped at the session's time limit while flat timing ran: flat timing, the
-design figures and the scan shift were run one by one on the same build
-(figures below), the four-state reset and commit latency checks passed in
-`make ci` on a fresh clone of commit c6688cf (17 passed, 0 failed), and the
-flat-timing fault step was not run in this session.
+partition with 28 checks, the top with 29), and it closed with `10 passed,
+1 failed`: the one failure is flat timing (-0.2 ps of setup on one lane and
+the insertion delay, both listed below), and its planted fault, the design
+figures of both levels, the scan shift, the four-state reset and the commit
+latency passed. `make ci` on a fresh clone of commit c6688cf with an empty
+HOME: 17 passed, 0 failed.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
