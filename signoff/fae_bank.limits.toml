@@ -26,3 +26,7 @@ ir_drop_pct = 0.7                  # the partition's share of 2%
 
 [power]
 macro_mw.fakeram_256x128 = 2.5
+
+[[goal]]
+figure = "die_area_um2"
+max = 21465                        # 159 x 135 um outline at RTL freeze, 53% utilization

@@ -68,3 +68,7 @@ min = 0.8
 [[goal]]
 figure = "bench_repeat_records_per_cycle"
 min = 1.0
+
+[[goal]]
+figure = "die_area_um2"
+max = 233928                       # 684 x 342 um outline at RTL freeze, 2:1
