@@ -55,8 +55,11 @@ $(BUILD)/views/views.stamp: $(BUILD)/$(VIEW_SOURCE).stamp FORCE
 	@mkdir -p $(BUILD)/views
 	@$(STAMP) $@ $< flow/views.tcl flow/asap7.tcl constraints/$(LEVEL).views.sdc VIEW_SOURCE=$(VIEW_SOURCE)
 
+# Each corner is written in a session of its own, the three side by side.
 $(BUILD)/views/views.done: $(BUILD)/views/views.stamp $(BUILD)/$(VIEW_SOURCE).odb
-	$(foreach corner,$(VIEW_CORNERS),CORNER=$(corner) VIEW_SOURCE=$(VIEW_SOURCE) $(RUN) $(BUILD)/logs/views_$(corner).log $(OPENROAD) flow/views.tcl &&) true
+	@jobs=""; for corner in $(VIEW_CORNERS); do \
+	  CORNER=$$corner VIEW_SOURCE=$(VIEW_SOURCE) $(RUN) $(BUILD)/logs/views_$$corner.log $(OPENROAD) flow/views.tcl & jobs="$$jobs $$!"; \
+	done; status=0; for job in $$jobs; do wait $$job || status=1; done; exit $$status
 	touch $@
 
 views: $(BUILD)/views/views.done
@@ -175,6 +178,10 @@ signoff:
 	-@$(SIGNOFF_STEP) flat-timing checks/flat_timing.sh
 	-@$(SIGNOFF_STEP) flat-timing-fault checks/expect_failure.sh 'FAIL  setup func slow' env FLAT_OUT=build/flat_timing_fault \
 	  checks/flat_timing.sh --mode func --corner slow --fault checks/faults/clk_period_500.patch
+	-@$(SIGNOFF_STEP) clock-transition checks/clock_transition.sh
+	-@$(SIGNOFF_STEP) clock-transition-fault checks/expect_failure.sh 'FAIL  clock_transition fae_top func slow  worst .* at clock_trunk__3/A' \
+	  env TRANSITION_OUT=build/clock_transition_fault \
+	  checks/clock_transition.sh --scope fae_top --mode func --corner slow --fault checks/faults/weak_clock_trunk.sh
 	-@$(SIGNOFF_STEP) figures-fae_bank checks/design_figures.sh fae_bank
 	-@$(SIGNOFF_STEP) figures-fae_top checks/design_figures.sh fae_top
 	-@$(SIGNOFF_STEP) scan-shift checks/scan_shift.sh --stage 6_final fae_bank fae_top
