@@ -48,6 +48,7 @@ set core_area [expr {[$core dx] * double([$core dy]) / $dbu / $dbu}]
 set cells 0
 set slvt 0
 set holds 0
+set kinds {}
 set cell_area 0.0
 set tap_area 0.0
 set macro_area 0.0
@@ -72,12 +73,26 @@ foreach inst [$block getInsts] {
       incr holds
       set hold_area [expr {$hold_area + $area}]
     }
+    set kind logic
+    foreach {pattern class} {hold* hold {clock_*} tree clkbuf* tree clkload* tree \
+        place* repair wire* repair rebuffer* repair split* repair load_slew* repair \
+        input* repair output* repair max_length* repair channel_repeater* repair} {
+      if {[string match $pattern [$inst getName]]} {
+        set kind $class
+        break
+      }
+    }
+    dict incr kinds $kind
   }
 }
 if {$cells == 0} {
   judge 0 cells "no standard cell in $::env(FIGURES_ODB)"
   exit 1
 }
+
+# CELL COUNT
+# Cells as placed, by origin: synthesis and scan, clock tree, repair buffers and hold buffers
+puts "info  cells  $cells standard cells: [join [lmap kind {logic tree repair hold} {format "%s %d" $kind [expr {[dict exists $kinds $kind] ? [dict get $kinds $kind] : 0}]}] {, }]"
 
 # UTILIZATION
 set used [expr {$cell_area + $tap_area + $macro_area}]
