@@ -147,19 +147,6 @@ report: $(BUILD)/reports/3_place.done
 report-cts: $(BUILD)/reports/4_cts.done
 report-final: $(BUILD)/reports/6_final.done
 
-# HAND-OFF
-# The views that chip integration takes from a level.
-HANDOFF := build/handoff/$(LEVEL)
-
-handoff: gds views
-	@mkdir -p $(HANDOFF)
-	cp $(BUILD)/6_final.gds $(HANDOFF)/$(LEVEL).gds
-	cp $(BUILD)/views/$(LEVEL).lef $(HANDOFF)/$(LEVEL).lef
-	cp $(foreach corner,$(VIEW_CORNERS),$(BUILD)/views/$(LEVEL)_$(corner).lib) $(HANDOFF)/
-	cp $(BUILD)/6_final.v $(HANDOFF)/$(LEVEL).v
-	cp $(BUILD)/6_final.spef $(HANDOFF)/$(LEVEL).spef
-	cp $(SDC) $(HANDOFF)/
-
 # SIGN-OFF
 # Both levels from this checkout to GDS, the sign-off command on each (the partition
 # first, since the top's levels check reads its run), and the project's own checks.
@@ -171,8 +158,10 @@ SIGNOFF_STEP = checks/ci_step.sh $(SIGNOFF_RESULTS)
 
 signoff:
 	@rm -rf build/make-signoff && mkdir -p build/make-signoff
-	-@$(SIGNOFF_STEP) build-fae_bank $(MAKE) --no-print-directory handoff report-final LEVEL=fae_bank
-	-@$(SIGNOFF_STEP) build-fae_top $(MAKE) --no-print-directory handoff report-final LEVEL=fae_top
+	-@$(SIGNOFF_STEP) build-fae_bank $(MAKE) --no-print-directory gds views report-final LEVEL=fae_bank
+	-@$(SIGNOFF_STEP) build-fae_top $(MAKE) --no-print-directory gds views report-final LEVEL=fae_top
+	-@$(SIGNOFF_STEP) handoff-base-fae_bank $(MAKE) --no-print-directory handoff REVISION=base LEVEL=fae_bank
+	-@$(SIGNOFF_STEP) handoff-base-fae_top $(MAKE) --no-print-directory handoff REVISION=base LEVEL=fae_top
 	-@$(SIGNOFF_STEP) signoff-fae_bank signoff run signoff/fae_bank.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD)
 	-@$(SIGNOFF_STEP) signoff-fae_top signoff run signoff/fae_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD)
 	-@$(SIGNOFF_STEP) flat-timing checks/flat_timing.sh
@@ -208,5 +197,6 @@ endif
 
 # CONTINUOUS INTEGRATION
 -include ci.mk
+-include handoff.mk
 
 FORCE:

@@ -3,13 +3,27 @@ source flow/$::env(LEVEL).tcl
 set corner $::env(CORNER)
 set build $::env(BUILD)
 set views $build/views
+set views_sdc constraints/$::env(LEVEL).views.sdc
+
+# HAND-OFF
+# The hand-off writes its views into a folder of its own, from its revision's views SDC,
+# and a top's models there read the partition's hand-off models of the same revision.
+if {[info exists ::env(VIEWS_DIR)]} {
+  set views $::env(VIEWS_DIR)
+}
+if {[info exists ::env(VIEWS_SDC)]} {
+  set views_sdc $::env(VIEWS_SDC)
+}
+if {[info exists ::env(PARTITION_VIEWS)] && [info exists partition_libs]} {
+  set partition_libs [dict map {name file} $partition_libs {file join $::env(PARTITION_VIEWS) [file tail $file]}]
+}
 
 # One corner a session, because with several corners loaded the timing model takes
 # the slow clock-to-output at every corner.
 read_libraries $corner
 set source $::env(VIEW_SOURCE)
 read_db $build/$source.odb
-read_sdc constraints/$::env(LEVEL).views.sdc
+read_sdc $views_sdc
 set_propagated_clock [all_clocks]
 if {$source eq "6_final"} {
   read_spef $build/6_final.spef

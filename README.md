@@ -115,8 +115,10 @@ ASAP7 kit under `$FLOW_HOME/platforms/asap7`, and Debian's `rumur` for
   to GDS (the top after the partition's views, `make fae_bank-views`), with
   the closure stage of Vt swaps on the routed database (`vt_swap`) before fill;
   `make LEVEL-report-final` writes the final reports; `make times` lists
-  stage times. `make handoff LEVEL=...` collects GDS, LEF, Liberty, netlist,
-  SPEF and SDC under `build/handoff/`.
+  stage times. `make handoff REVISION=base LEVEL=...` collects GDS, LEF,
+  Liberty, netlist, SPEF and SDC of a routed level under
+  `build/handoff/REVISION/LEVEL/` (`REVISION=eco` from `build/eco/`, and
+  `make handoff-all` for both revisions and levels), without running the flow.
 - Sign-off: `make signoff` rebuilds both levels, runs `signoff run` on each,
   the partition first, and the project's own checks (flat timing with its
   planted fault, design figures, scan shift, four-state reset, commit latency).
