@@ -153,7 +153,25 @@ dict for {region members} $regions {
     lappend register_insts [$iterm getInst]
   }
   set root_net [clock_buffer clock_root_$region $clock_root_buffer $root_location $clock_net]
-  set tap_net [clock_buffer clock_tap_$region $clock_tap_buffer [centroid [concat $region_gates $register_insts]] $root_net]
+  set tap_location [centroid [concat $region_gates $register_insts]]
+
+  # Repeaters stand at equal steps along the root wire, north from the pin and then
+  # across, so that no step is longer than the repeater distance.
+  lassign $root_location x0 y0
+  lassign $tap_location x1 y1
+  set north [expr {abs($y1 - $y0)}]
+  set length [expr {$north + abs($x1 - $x0)}]
+  set steps [expr {max(1, int(ceil($length / ($clock_repeater_distance_um * double($dbu)))))}]
+  for {set step 1} {$step < $steps} {incr step} {
+    set distance [expr {$length * $step / double($steps)}]
+    if {$distance <= $north} {
+      set location [list $x0 [expr {round($y0 + ($y1 > $y0 ? 1 : -1) * $distance)}]]
+    } else {
+      set location [list [expr {round($x0 + ($x1 > $x0 ? 1 : -1) * ($distance - $north))}] $y1]
+    }
+    set root_net [clock_buffer clock_repeater_${region}_$step $clock_root_buffer $location $root_net]
+  }
+  set tap_net [clock_buffer clock_tap_$region $clock_tap_buffer $tap_location $root_net]
   foreach gate $region_gates {
     move_loads [list [$gate findITerm CLK]] $tap_net
     lappend branches [$gate findITerm CLK]

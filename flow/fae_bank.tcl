@@ -60,10 +60,15 @@ set slew_margin_pct 10
 set routed_setup_margin_ps 25
 
 # CLOCK TREE
-# LVT buffers, and the clock wires estimated with M5's own resistance, since the
-# kit's default of 51 ohm/um overstates it more than twice.
-set clock_root_buffer BUFx16f_ASAP7_75t_L
-set clock_tap_buffer BUFx16f_ASAP7_75t_L
+# SLVT root, repeater and tap buffers and LVT below them, and the clock wires estimated
+# with M5's own resistance, since the kit's default of 51 ohm/um overstates it more than
+# twice.
+set clock_root_buffer BUFx16f_ASAP7_75t_SL
+set clock_tap_buffer BUFx16f_ASAP7_75t_SL
+# Root wires get a repeater every 60 um at most. The 98 um root wire to the north-middle
+# tap, in one step, reached 93.6 ps at the tap's input at SS (route-bank-2), above the
+# specification's 80 ps clock transition.
+set clock_repeater_distance_um 60
 # The tree builder puts its root buffer at the top of every subtree, where a few
 # clusters are the whole load.
 set clock_subtree_root_buffer BUFx8_ASAP7_75t_L

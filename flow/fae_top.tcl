@@ -16,6 +16,13 @@ set edge_margin 6.0
 set column_channel 12.0
 set spine_height 60.0
 
+# The clock trunk and H-tree run east-west on M6 along the spine's centre line, in a band
+# of 12 rows (3.24 um) left without rows. Elsewhere each M7 strap joins the M2 rails
+# through a via stack with an M6 pad every 0.54 um, and in route-top-8 the trunk's wide
+# rule found no straight M6 track past them: it dropped to M4 under nearly every strap
+# pair and reached the partition pins 136 ps later at SS than its global route said.
+set clock_band_rows 12
+
 # Each partition is read as its placed abstract and one timing model a corner.
 set partition_master fae_bank
 set partition_views build/fae_bank/views
@@ -163,13 +170,14 @@ set channel_repeater_heights [list [expr {($edge_margin + ([lindex $die_size 1] 
   [expr {([lindex $die_size 1] - $spine_height) / 2 - 3.0}]]
 
 # CLOCK TREE
-# LVT buffers. Clock nets above the leaves take M6 and M7 only, so that the trunk and
-# the H-tree run on the two lowest-resistance layers with their wide rule, and
-# their wires are estimated on M7. The spine has the room, since the top uses under 1%
-# of either layer.
-set clock_root_buffer BUFx16f_ASAP7_75t_L
-set clock_trunk_buffer BUFx16f_ASAP7_75t_L
-set clock_tap_buffer BUFx16f_ASAP7_75t_L
+# SLVT repeaters on the root, trunk, H-tree and spine tree, LVT below them. An SLVT
+# BUFx16f takes about 30 ps at SS for 36 ps in LVT, which over the dozen repeaters from
+# the port to a partition pin keeps the insertion delay budget. Clock nets above the
+# leaves take M6 and M7 only, so that the trunk and the H-tree run on the two
+# lowest-resistance layers with their wide rule, and their wires are estimated on M7.
+set clock_root_buffer BUFx16f_ASAP7_75t_SL
+set clock_trunk_buffer BUFx16f_ASAP7_75t_SL
+set clock_tap_buffer BUFx16f_ASAP7_75t_SL
 set clock_subtree_root_buffer BUFx8_ASAP7_75t_L
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set clock_tree_options {-sink_clustering_enable -repair_clock_nets -apply_ndr none}

@@ -22,6 +22,27 @@ source $kit/openRoad/make_tracks.tcl
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
+
+# CLOCK BAND
+# A level may keep rows out of a band along the die's centre line (clock_band_rows in its
+# settings), so that its clock wires there meet no supply via stack.
+if {[info exists clock_band_rows]} {
+  set band_centre [expr {round($height / 2.0 * $dbu)}]
+  set band_half [expr {round($clock_band_rows * $row_height * $dbu / 2.0)}]
+  set removed 0
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {abs(([$box yMin] + [$box yMax]) / 2 - $band_centre) < $band_half} {
+      odb::dbRow_destroy $row
+      incr removed
+    }
+  }
+  if {$removed != $clock_band_rows} {
+    error "clock band: removed $removed rows, expected $clock_band_rows"
+  }
+  puts "clock band: $removed rows removed about y = [expr {$band_centre / double($dbu)}] um"
+}
+
 set core [$block getCoreArea]
 set core_left [expr {[$core xMin] / double($dbu)}]
 set core_right [expr {[$core xMax] / double($dbu)}]
