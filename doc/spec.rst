@@ -624,7 +624,12 @@ is up.
 runs north to the spine and east to its centre, where an H-tree feeds the eight
 partition clock pins at equal delay. The spine's registers are balanced to the
 partition registers, not to the partition pins, using the clock latency in the
-partition's timing model. The insertion delay budget at SS:
+partition's timing model.
+
+Insertion delay budget
+~~~~~~~~~~~~~~~~~~~~~~
+
+The budget counts at SS with the 5% late derate, as flat timing reads it:
 
 .. list-table::
    :header-rows: 1
@@ -635,18 +640,55 @@ partition's timing model. The insertion delay budget at SS:
      - 330 ps
    * - Partition, clock pin to registers
      - 230 ps
-   * - Spare
+   * - Spare, for the ECO's repairs and the spread between corners
      - 40 ps
    * - Total
      - 600 ps
 
-The trunk runs about 160 um north and 320 um east before the H-tree, and RVT
-buffers would need about 350 ps for it alone. We use LVT clock buffers and a
-wide-wire rule on the M6 and M7 trunk to stay within 330 ps. M6 and M7 take only
-the widths of the kit's width table (0.032, 0.160, 0.288 um and up), and a
-double width breaks the rule that a width must not be an even multiple of the
-minimum (M6.W.3, M7.W.3). The trunk rule is therefore 0.160 um wide with double
-spacing, which cuts the wire resistance five times.
+The top's share follows from the path length and the repeated wire's delay.
+From the clock pin at (3, 0) the trunk runs 171 um north to the spine's centre
+line and 339 um east to the centre, and the H-tree adds 257 um east or west
+and 27 um to the farthest partition pin, 794 um in all. Every partition pin is
+reached over the same length. On the clean north stretch of route-top-8, a
+BUFx16f (LVT) step of 128 um on the 0.160 um M7 rule took 43 ps, 34 ps per
+100 um, so 794 um take about 270 ps and the root buffer and port another
+30 ps. SLVT repeaters take about 6 ps less per step (30 ps against 36 ps at
+20 fF), which leaves about 250 ps for the top's share.
+
+The partition's share is its depth from the clock pin: a root buffer, a
+repeater on root wires over 60 um, the region's tap, the clock gate (with one
+delay buffer ahead of the lanes gate) and three levels of subtree buffers, six
+to eight stages. Its registers lie 221 ps (mean) behind the pin at SS on the
+partition's tree stage and 222 ps on flat timing of route-top-8.
+
+M6 and M7 take only the widths of the kit's width table (0.032, 0.160, 0.288 um
+and up), and a double width breaks the rule that a width must not be an even
+multiple of the minimum (M6.W.3, M7.W.3). The trunk rule is therefore 0.160 um
+wide with double spacing, which cuts the wire resistance five times.
+
+Clock band
+~~~~~~~~~~
+
+Every M7 supply strap reaches the M2 rails through a via stack, with an M6 pad
+under the strap at every rail of its net. The trunk's wide rule finds no
+straight M6 track past these pads: in route-top-8 it dropped to M4 under
+nearly every strap pair, its steps east took 69 and 80 ps instead of 43, the
+partition pins were reached at 474 ps instead of the 334 to 338 ps that the
+tree stage had read on the global route, and the trunk inputs saw up to 116 ps
+of transition. The top therefore keeps 12 rows (3.24 um) free of cells along
+the die's centre line, so that the band has no rails and no via stacks. The
+trunk's east run, the H-tree's horizontal runs and the spine tree run on M6
+in the band, and their repeaters stand in the rows beside it.
+
+Clock transition
+~~~~~~~~~~~~~~~~
+
+Every pin of every clock net must see at most 80 ps at SS, TT and FF, which
+``checks/clock_transition.sh`` judges in the partition, in the top and flat.
+The top's repeaters stand at most 160 um apart on the trunk and H-tree and
+80 um apart on the spine tree. In the partition the root wires take a repeater
+every 60 um, since the 98 um root wire to the north-middle tap reached 93.6 ps
+at the tap's input in one step (route-bank-2).
 
 Each bank's four SRAM clock pins hang on a branch of their own, about 50 ps
 ahead of the bank's registers. A register launches at least 50 ps after the
@@ -680,6 +722,17 @@ and ``bex_`` port has 700 ps outside:
    * - ``bank_id``, ``scan_en``
      - constant in ``func``
      -
+
+The top reads each partition through its timing model. OpenSTA's
+``write_timing_model`` leaves the derates out of the setup and hold arcs of
+the inputs, so those arcs read the paths inside the partition at their
+nominal delays. Against flat timing, the lane inputs of route-bank-2 were
+then 19 ps optimistic for setup at SS and 11 ps for hold at FF, which is why
+the top's lanes read 23 ps better than flat timing in route-top-8. The view
+script rewrites every input's setup and hold arc of ``clk`` from the derated
+checks of its own session (setup arc = period - setup slack, hold arc =
+-hold slack, with zero input delay), so the model's arcs equal flat timing's.
+The clock-to-output arcs are cell delays, which the top derates itself.
 
 The top's I/O budgets:
 

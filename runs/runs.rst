@@ -228,3 +228,37 @@ Area is cells and taps without SRAMs, in um2. Records are linked by name.
      - 0 judged (deck pass)
      - 6,316.9
      - top_route_4
+
+   * - route-bank-3
+     - fae_bank
+     - 362e773
+     - GDS, sign-off FAIL (electrical)
+     - +16.4
+     - 0.0
+     - +5.2
+     - 0
+     - 0
+     - 5,297.9
+     - top_route_5
+   * - place-top-9a to 9d
+     - fae_top
+     - uncommitted trials
+     - global placement (regions)
+     -
+     -
+     -
+     -
+     -
+     -
+     - top_route_5
+   * - route-top-9
+     - fae_top
+     - 362e773
+     - GDS, flat timing at SS
+     - +20.9
+     - 0.0
+     - +7.1
+     - 0
+     - 0
+     - 6,314.5
+     - top_route_5
