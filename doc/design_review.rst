@@ -3,8 +3,9 @@ Design review
 
 The plan was checked by working concrete cases through it, and every fault
 that could be shown is listed below with its fix and the run that covers it.
-Rows DR-1 to DR-14 come from the first review of the plan and rows R2-1 to
-R2-5 from the second, and every row stays open until its run passes. A status
+Rows DR-1 to DR-14 come from the first review of the plan, rows R2-1 to
+R2-5 from the second and rows R3-1 to R3-6 from the review of the changed
+clock sections (clock band, budget, partition models), and every row stays open until its run passes. A status
 of passed names the commit of the bench run that showed it.
 
 .. list-table::
@@ -160,11 +161,10 @@ of passed names the commit of the bench run that showed it.
        kit's next legal width above the minimum), and a split of 330 ps top,
        230 ps partition and 40 ps spare.
      - insertion delay and skew script on flat timing
-     - open: the wide trunk reaches the partition pins at 331 to 338 ps at
-       SS on the tree stage's estimate, and flat timing of the routed top puts
-       the latest register at 667.6 ps (route-top-2), 689.9 ps (route-top-3),
-       764.5 ps (route-top-6) and 739.2 ps (route-top-8) against 600 ps (run
-       records top_route_2, top_route_3 and top_route_4)
+     - open: the routed trunk dropped to M4 under the supply via stacks
+       (route-top-8, 739.2 ps); with the clock band and SLVT repeaters the
+       partition pins are at 281 to 285 ps at SS and the latest register at
+       619.3 ps on flat timing (route-top-9, run record top_route_5)
 
    * - DR-13
      - A query right after an interval mark reads the new table, while the
@@ -242,3 +242,62 @@ of passed names the commit of the bench run that showed it.
        interval-end beats.
      - ``+test=intervals`` (three ticks closer than a drain)
      - passed, 3f9b09e
+
+   * - R3-1
+     - The partition model's rewritten arcs would count the clock uncertainty
+       twice if the session that writes them carried the 30 ps setup and
+       6 ps hold uncertainty.
+     - serious
+     - The views constraints carry no uncertainty, which the Port budgets
+       section now states. A flat-against-model comparison of every input is
+       still to be added to the flat timing script.
+     - flat timing against the top's reading (route-top-9: +20.0 against
+       +20.9 ps)
+     - open
+
+   * - R3-2
+     - The SRAM clock lead of about 50 ps is a mean at SS without derates. At
+       FF it falls to a few ps (1.6 to 8.2 ps in route-bank-3), so the SRAM
+       hold is met by buffers, not by the lead.
+     - serious
+     - Size the lead on the derated FF hold check, or budget the SRAM input
+       hold buffers with margin for the ECO's 10 ps hold uncertainty.
+     - sign-off slack at FF, ECO hold figures
+     - open
+
+   * - R3-3
+     - The top's share rests on 34 ps per 100 um on a clean step and a 6 ps
+       SLVT gain a step, while the 600 ps limit applies to the latest
+       register, not the mean.
+     - minor
+     - Budget the latest register, and check the total as the maximum on
+       flat timing.
+     - insertion delay on flat timing (619.3 ps in route-top-9)
+     - open
+
+   * - R3-4
+     - The 160 um repeater step has no measured transition behind it.
+     - minor
+     - Measure each step's transition with the clock transition check; the
+       time-sync trunk's 160 um step reads 100.6 ps at SS in route-top-9.
+     - ``checks/clock_transition.sh``
+     - open
+
+   * - R3-5
+     - The port budgets give the whole period to path delay, with no room for
+       the setup uncertainty and the register's setup time.
+     - minor
+     - None in the budgets themselves: the 300 ps inside is a limit that the
+       partition's own timing checks with uncertainty and setup time against
+       the 700 ps outside, and sign-off's port check judges it.
+     - sign-off timing of the partition
+     - passed: route-bank-2 SIGNOFF PASS
+
+   * - R3-6
+     - A band kept free of cells by a placement blockage keeps its rows and
+       rails, and with them the via stacks.
+     - minor
+     - The rows are removed before the power grid is built, which the Clock
+       band section now states.
+     - floorplan log (12 rows removed), route-top-9 trunk route
+     - open: the band's routing is not yet read from route-top-9's DEF

@@ -675,8 +675,9 @@ straight M6 track past these pads: in route-top-8 it dropped to M4 under
 nearly every strap pair, its steps east took 69 and 80 ps instead of 43, the
 partition pins were reached at 474 ps instead of the 334 to 338 ps that the
 tree stage had read on the global route, and the trunk inputs saw up to 116 ps
-of transition. The top therefore keeps 12 rows (3.24 um) free of cells along
-the die's centre line, so that the band has no rails and no via stacks. The
+of transition. The floorplan therefore removes 12 rows (3.24 um) on the die's centre line
+before the power grid is built, so that the band has no rails and no via
+stacks. The
 trunk's east run, the H-tree's horizontal runs and the spine tree run on M6
 in the band, and their repeaters stand in the rows beside it.
 
@@ -731,7 +732,9 @@ then 19 ps optimistic for setup at SS and 11 ps for hold at FF, which is why
 the top's lanes read 23 ps better than flat timing in route-top-8. The view
 script rewrites every input's setup and hold arc of ``clk`` from the derated
 checks of its own session (setup arc = period - setup slack, hold arc =
--hold slack, with zero input delay), so the model's arcs equal flat timing's.
+-hold slack, with zero input delay). That session carries no clock
+uncertainty, since the top applies its own, so the model's arcs equal flat
+timing's.
 The clock-to-output arcs are cell delays, which the top derates itself.
 
 The top's I/O budgets:

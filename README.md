@@ -18,46 +18,48 @@ spine (run route-top-8, flow of commit c6688cf, see the run table).*
 
 ## Status
 
-The partition `fae_bank` is **signed off**: its whole `signoff run` ends with
-SIGNOFF PASS (run route-bank-2, flow of commit df20ca8, figures recorded in
-`runs/signoff.csv`), and passed again with the same figures in the `make
-signoff` run below. The top `fae_top` is **signed off**: its whole `signoff
-run` ends with SIGNOFF PASS, 29 checks passed (run route-top-8, flow of
-commit c6688cf, figures recorded in `runs/signoff.csv`). Top figures are from
-run route-top-8 unless a row names another run.
+The design is **not signed off**. It is signed off only when one `make
+signoff` from a clean checkout with an empty build folder passes every step
+at both levels, and that run has not been made yet.
 
-`make signoff SIGNOFF_RECORD=--record SIGNOFF_JOBS=12` ran as one command
-on a build folder that had been empty at the start of that work and was
-filled by `make handoff report-final` of the same flow for both levels; its
-build steps found the levels built and reran only the Vt-swap, fill, GDS and
-view stages, whose script had changed. Its two sign-off steps passed (the
-partition with 28 checks, the top with 29), and it closed with `10 passed,
-1 failed`: the one failure is flat timing (-0.2 ps of setup on one lane and
-the insertion delay, both listed below), and its planted fault, the design
-figures of both levels, the scan shift, the four-state reset and the commit
-latency passed. `make ci` on a fresh clone of commit c6688cf with an empty
-HOME: 17 passed, 0 failed.
+The last whole sign-off runs are route-bank-2 (flow of commit df20ca8) and
+route-top-8 (flow of commit c6688cf), each SIGNOFF PASS (figures in
+`runs/signoff.csv`). Their project checks then missed the insertion delay
+(739.2 ps), flat setup (-0.2 ps) and the 80 ps clock transition (top trunk
+108.5 ps, partition tap 93.6 ps). The causes and fixes are in run record
+top_route_5: the top's trunk dropped to M4 under the supply via stacks (now a
+12-row clock band and SLVT repeaters), the partition's timing model left the
+derates out of its input arcs (now rewritten from derated checks), and a
+partition root wire had no repeater (now one every 60 um).
+
+With those fixes (commit 362e773), route-top-9 on route-bank-3 reads flat
+setup +20.0 ps and hold +16.9 ps at SS and an insertion delay of 619.3 ps,
+still 19 ps over, and route-bank-3's sign-off fails its electrical check on
+17 data pins at 123.2 ps. Neither new database has had a whole sign-off run.
+Open items are in `signoff/pending` and below. Figures in the table are from
+route-bank-2 and route-top-8 unless a row names another run.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Uniform throughput | at least 0.8 records/cycle | 0.924 | signoff bench |
 | Repeated-record throughput | 1.0 records/cycle | 1.000 | signoff bench |
 | Commit latency | at most 13 cycles | 12 (four keys in one bank), 9 (one key) | `checks/commit_latency.sh` |
+| Cells as placed | about 200,000 | 321,047: eight partitions of 35,123 (logic 23,322, clock tree 1,405, repair 5,471, hold 4,925) and the top 40,063; the plan counted synthesized cells only, and repair and hold buffers add 40% in the partition | `checks/design_figures.sh`, route-bank-2, route-top-8 |
 | Partition cells | about 23,000 | 25,167 synthesized with scan ports | signoff size |
 | Partition setup at SS, hold at FF | clean | +3.4 ps, +2.3 ps (SIGNOFF PASS) | route-bank-2 |
 | Top setup at SS | clean | +22.9 ps (SIGNOFF PASS), worst at a lane into `u_bank3` | route-top-8 |
 | Top hold at FF | clean | +7.2 ps (SIGNOFF PASS) | route-top-8 |
-| Max transition 120 ps data, 80 ps clock | clean | partition clean; top: 0 pins over 120 ps (worst 113.6 ps at SS, a channel repeater input), register clock pins at most 24.6 ps at TT (SIGNOFF PASS); top clock trunk buffer inputs reach 106.2 ps at TT (`clock_ts_trunk__3/A`), above the 80 ps clock figure (miss, judged by sign-off only against 120 ps) | route-top-8 |
+| Max transition 120 ps data, 80 ps clock | clean | route-top-8 and route-bank-2 pass sign-off; clock transition check: top 100.6 ps at SS on one time-sync trunk pin (route-top-9, 108.5 ps in route-top-8), partition 80.6 ps on 7 subtree pins (route-bank-3, 93.6 ps in route-bank-2); route-bank-3 misses 120 ps on 17 data pins (123.2 ps) | `checks/clock_transition.sh`, signoff electrical |
 | Partition utilization | 53% routed | 52.8% on 159 x 135 um | `checks/design_figures.sh`, route-bank-2 |
 | Outline | 2:1 top, 12 um channels | 684 x 342 um, partitions 159 x 135 um | route-top-8 |
 | SLVT share | at most 28% per level | 4.7% partition, 4.6% top | `checks/design_figures.sh` |
 | Hold buffers | under 8% of cell area | 6.8% partition, 6.2% top (12.8% in route-top-6, 10.6% in route-top-7) | `checks/design_figures.sh`, route-top-8 |
-| Insertion delay, skew | at most 600 ps, 100 ps | flat timing at SS: 739.2 ps (miss; the partition registers' own mean is 682.5 ps), skew 86.4 ps | `checks/flat_timing.sh`, route-top-8 |
-| Flat timing across the hierarchy | clean | setup -0.2 ps at SS on 1 lane endpoint into `u_bank3` (miss), hold +1.8 ps at FF | `checks/flat_timing.sh`, route-top-8 |
+| Insertion delay, skew | at most 600 ps, 100 ps | flat timing at SS: 619.3 ps (miss, 739.2 ps in route-top-8), skew 83.6 ps | `checks/flat_timing.sh`, route-top-9 |
+| Flat timing across the hierarchy | clean | setup +20.0 ps, hold +16.9 ps at SS (route-top-9; FF and shift not yet run); -0.2 ps in route-top-8 | `checks/flat_timing.sh`, route-top-9 |
 | Static IR drop | 0.7% partition, 1.3% top | partition 0.37%; top 1.17% VDD, 1.18% VSS | route-bank-2, route-top-8 |
 | Routing, DRC, LVS | clean | partition and top: 0 router markers, DRC and LVS pass | route-bank-2, route-top-8 |
 | Scan shift through every chain | all chains | 12 partition chains, 107 top chains pass | `checks/scan_shift.sh --stage 6_final`, route-top-8 |
-| Mutants | 26 of 30, 14 of 20 in control | pass at both levels | signoff mutants |
+| Mutants | 26 of 30, 14 of 20 in control | partition 30 of 30, 18 of 20 in control; top 29 of 30, 20 of 20; three survivors argued equivalent in doc/verification.rst | signoff mutants, commit 0aebe32 |
 | Coverage | 90% lines and branches | passes at both levels | signoff coverage |
 | ECO figures (90 ps slew, 10 ps hold) | at most 4% of instances touched | 0.56% partition, 0.35% top miss them today | `checks/design_figures.sh` |
 
