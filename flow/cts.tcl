@@ -193,6 +193,36 @@ clock_tree_synthesis -clk_nets [join $subtree_nets] -root_buf $clock_subtree_roo
 detailed_placement
 define_clocks
 
+# SUBTREE DRIVERS
+# The tree builder gives every subtree root the same buffer, whatever its load. A
+# buffer whose loads see more than the target at SS on the estimate takes the next
+# larger size of its Vt.
+proc worst_load_slew {inst} {
+  set worst 0.0
+  foreach pin [get_pins -of_objects [get_nets -of_objects [get_pins [get_full_name $inst]/Y]] -filter "direction == input"] {
+    set worst [expr {max($worst, [get_property $pin slew_max])}]
+  }
+  return $worst
+}
+
+for {set pass 1} {$pass <= 3} {incr pass} {
+  set resized 0
+  foreach inst [get_cells -filter "ref_name =~ BUF*" {clkbuf_* clock_*}] {
+    set master [get_property $inst ref_name]
+    if {![regexp {^BUF(x[0-9]+f?)_(.*)$} $master -> size suffix]} continue
+    set index [lsearch -exact $clock_driver_sizes $size]
+    if {$index < 0 || $index == [llength $clock_driver_sizes] - 1} continue
+    if {[worst_load_slew $inst] > $clock_slew_target_ps} {
+      replace_cell $inst BUF[lindex $clock_driver_sizes [expr {$index + 1}]]_$suffix
+      incr resized
+    }
+  }
+  puts "driver pass $pass: $resized clock buffers resized"
+  if {!$resized} break
+  detailed_placement
+  define_clocks
+}
+
 # ENABLE TIMING
 # A gate whose enable comes from the ports sits behind delay buffers, so that its
 # enable gets back part of the time that the gate's early clock takes. Its registers
@@ -260,10 +290,11 @@ proc branch_means {corner} {
 # A branch whose registers' mean arrival at the slow corner lies more than half a
 # delay buffer before the target gets one more delay buffer ahead of its gate (or
 # ungated buffer) each pass. Each buffer drives a single pin, so that every stage adds
-# about the same delay.
+# about the same delay. The target is set once, so that a branch that a buffer takes
+# past the latest one does not raise it for the next pass.
+set target [expr {min($clock_branch_target_ps, [tcl::mathfunc::max {*}[dict values [branch_means slow]]])}]
 for {set pass 1} {$pass <= $clock_balance_passes} {incr pass} {
   set means [branch_means slow]
-  set target [expr {min($clock_branch_target_ps, [tcl::mathfunc::max {*}[dict values $means]])}]
   set early {}
   dict for {branch mean} $means {
     if {$target - $mean > $clock_delay_step_ps / 2.0} {

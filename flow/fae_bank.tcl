@@ -55,6 +55,11 @@ set place_density 0.60
 set setup_margin_ps 0
 set slew_margin_pct 10
 
+# The routed repair leaves wider slew margin. A 41-load net read 105 ps on the routed
+# wires, under the 10% margin, and 123 ps once the hold buffers had moved its loads and
+# it was routed again (route-bank-3).
+set routed_slew_margin_pct 20
+
 # The last whole reroute of the partition moved its input queue paths by about 20 ps
 # against a 15 ps routed repair margin, and left them 4.7 ps short.
 set routed_setup_margin_ps 25
@@ -69,10 +74,16 @@ set clock_tap_buffer BUFx16f_ASAP7_75t_SL
 # tap, in one step, reached 93.6 ps at the tap's input at SS (route-bank-2), above the
 # specification's 80 ps clock transition.
 set clock_repeater_distance_um 60
-# The tree builder puts its root buffer at the top of every subtree, where a few
-# clusters are the whole load.
-set clock_subtree_root_buffer BUFx8_ASAP7_75t_L
-set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+# Subtree buffers are SLVT too. In LVT the three subtree levels took about 120 ps
+# at SS, and the lanes registers reached 617 ps on flat timing (route-top-9 on
+# route-bank-3), above the specification's 600 ps.
+set clock_subtree_root_buffer BUFx8_ASAP7_75t_SL
+set clock_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL}
+# A subtree root of BUFx8 driving sixteen BUFx12 reached 80.6 ps on the routed wires
+# (route-bank-3), 74 ps on the tree stage's estimate. Drivers are sized up until their
+# loads see at most this on the estimate.
+set clock_slew_target_ps 65
+set clock_driver_sizes {x4 x8 x12 x16f x24}
 set clock_tree_options {-sink_clustering_enable -repair_clock_nets -apply_ndr none}
 set clock_wire_layer M5
 # Clock nets above the leaves route on M4 and above, where their wires were estimated.

@@ -90,7 +90,10 @@ foreach gate $late_gates {
 # nets that it splits carry no parasitics until the reroute, so it cannot see that a
 # small buffer is too weak for the wire that it drives.
 if {[info exists routed_repair_dont_use]} { set_dont_use [get_lib_cells $routed_repair_dont_use] }
-repair_design -slew_margin $slew_margin_pct
+if {![info exists routed_slew_margin_pct]} {
+  set routed_slew_margin_pct $slew_margin_pct
+}
+repair_design -slew_margin $routed_slew_margin_pct
 if {[info exists routed_repair_dont_use]} { unset_dont_use [get_lib_cells $routed_repair_dont_use] }
 repair_timing -setup -setup_margin $routed_setup_margin_ps -repair_tns 100 -skip_gate_cloning
 if {[info exists hold_delay_cells]} { unset_dont_use [get_lib_cells $hold_delay_cells] }
