@@ -309,7 +309,8 @@ set ts_location [port_location $ts_clock_port]
 set ts_root_net [clock_buffer clock_ts_root $clock_root_buffer $ts_location $ts_net]
 lappend trunk_nets $ts_root_net
 set ts_centre [centroid [lmap iterm $ts_loads {$iterm getInst}]]
-set ts_tap_net [clock_path clock_ts_trunk_ [list $ts_location [list [lindex $ts_location 0] [lindex $ts_centre 1]] $ts_centre] $ts_root_net]
+set ts_tap_net [clock_path clock_ts_trunk_ [list $ts_location [list [lindex $ts_location 0] [lindex $ts_centre 1]] $ts_centre] \
+  $ts_root_net $clock_ts_repeater_distance_um]
 move_loads $ts_loads $ts_tap_net
 lappend subtree_nets [$ts_tap_net getName]
 
@@ -415,31 +416,24 @@ proc register_target {corner} {
 }
 
 # SPINE BALANCE
-# A delay buffer adds less at FF, relative to SS, than the wire-heavy H-tree does, so
-# the spine registers can't meet the partition registers at both corners exactly.
-# Every branch is sized on its gap summed over the slow and fast corners, which leaves
-# the two offsets about equal and opposite. The spine tree's root takes the delay that
-# the latest branch needs, and each branch then gets a chain of its own ahead of its
-# gate or ungated buffer, measured again on each pass.
+# Every branch is sized on its gap at SS, where the insertion delay is judged, against
+# a target earlier than the partition registers by the routing offset in the settings.
+# The spine tree's root takes the delay that the latest branch needs, and each branch
+# then gets a chain of its own ahead of its gate or ungated buffer, measured again on
+# each pass.
 proc branch_gaps {} {
+  set target [expr {[register_target slow] - $::clock_spine_route_offset_ps}]
   set gaps {}
-  foreach corner {slow fast} {
-    set target [register_target $corner]
-    dict for {branch mean} [branch_means $corner] {
-      set gap [expr {$target - $mean}]
-      if {[dict exists $gaps $branch]} {
-        set gap [expr {$gap + [dict get $gaps $branch]}]
-      }
-      dict set gaps $branch $gap
-    }
+  dict for {branch mean} [branch_means slow] {
+    dict set gaps $branch [expr {$target - $mean}]
   }
   return $gaps
 }
 
-set step [tcl::mathop::+ {*}[dict values $clock_delay_step_ps]]
+set step $clock_delay_step_ps
 set gaps [branch_gaps]
 set stages [expr {int([tcl::mathfunc::min {*}[dict values $gaps]] / $step)}]
-puts "spine root: smallest gap [format %.1f [tcl::mathfunc::min {*}[dict values $gaps]]] ps over both corners, $stages delay buffers"
+puts "spine root: smallest gap [format %.1f [tcl::mathfunc::min {*}[dict values $gaps]]] ps at SS, $stages delay buffers"
 if {$stages > 0} {
   delay_chain clock_spine_delay [list [[$block findInst clock_spine_root] findITerm A]] $stages
   detailed_placement

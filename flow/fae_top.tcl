@@ -170,7 +170,7 @@ set channel_repeater_heights [list [expr {($edge_margin + ([lindex $die_size 1] 
   [expr {([lindex $die_size 1] - $spine_height) / 2 - 3.0}]]
 
 # CLOCK TREE
-# SLVT repeaters on the root, trunk, H-tree and spine tree, LVT below them. An SLVT
+# SLVT repeaters on the root, trunk, H-tree and spine tree, and SLVT subtrees. An SLVT
 # BUFx16f takes about 30 ps at SS for 36 ps in LVT, which over the dozen repeaters from
 # the port to a partition pin keeps the insertion delay budget. Clock nets above the
 # leaves take M6 and M7 only, so that the trunk and the H-tree run on the two
@@ -178,8 +178,8 @@ set channel_repeater_heights [list [expr {($edge_margin + ([lindex $die_size 1] 
 set clock_root_buffer BUFx16f_ASAP7_75t_SL
 set clock_trunk_buffer BUFx16f_ASAP7_75t_SL
 set clock_tap_buffer BUFx16f_ASAP7_75t_SL
-set clock_subtree_root_buffer BUFx8_ASAP7_75t_L
-set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set clock_subtree_root_buffer BUFx8_ASAP7_75t_SL
+set clock_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL}
 set clock_tree_options {-sink_clustering_enable -repair_clock_nets -apply_ndr none}
 set clock_wire_layer M7
 set clock_routing_layers M6-M7
@@ -193,6 +193,9 @@ set clock_repeater_distance_um 160
 # The spine tree's steps are shorter: on the M7 grid every 5.344 um, the spine root's
 # 131 um east branch, in one step, reached 135 ps of slew at SS (route-top-6).
 set clock_spine_repeater_distance_um 80
+# The time-sync trunk runs outside the clock band, and its third 160 um step reached
+# 100.6 ps at SS (route-top-9).
+set clock_ts_repeater_distance_um 80
 # The trunk rule doubles the spacing on M6 and M7. Their widths must come from the kit's
 # width table (0.032, 0.160, 0.288 um and up), and a double width breaks M6.W.3 and
 # M7.W.3, so the trunk takes the next legal width.
@@ -207,8 +210,12 @@ set clock_gate_cell ICGx2_ASAP7_75t_L
 # arrival plus the latency in the partition's timing model. Where the model carries
 # none, these figures from the partition's own tree stand in.
 set partition_clock_latency_ps {slow 225 fast 137}
+# The routed spine tree lands later against the partition registers than the tree
+# stage's global route shows: +5.3 ps there and +34.7 ps on flat timing at SS
+# (route-top-9). The spine therefore aims this much earlier.
+set clock_spine_route_offset_ps 30
 set clock_delay_buffer BUFx4_ASAP7_75t_L
-set clock_delay_step_ps {slow 25 fast 15}  ;# one delay buffer
+set clock_delay_step_ps 25  ;# one delay buffer at SS
 set clock_balance_passes 4
 
 set hold_margin_ps 5
