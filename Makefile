@@ -198,5 +198,6 @@ endif
 # CONTINUOUS INTEGRATION
 -include ci.mk
 -include handoff.mk
+-include clock_image.mk
 
 FORCE:
