@@ -176,6 +176,10 @@ signoff:
 	-@$(SIGNOFF_STEP) scan-shift checks/scan_shift.sh --stage 6_final fae_bank fae_top
 	-@$(SIGNOFF_STEP) four-state checks/four_state_reset.sh
 	-@$(SIGNOFF_STEP) commit-latency checks/commit_latency.sh
+	-@$(SIGNOFF_STEP) floorplan-fae_bank env FAE_LEVEL=fae_bank FAE_STAGE=routed FAE_ODB=build/fae_bank/6_final.odb \
+	  FAE_SETTINGS=flow/fae_bank.tcl openroad -no_init -no_splash -exit checks/floorplan_rules.tcl
+	-@$(SIGNOFF_STEP) floorplan-fae_top env FAE_LEVEL=fae_top FAE_STAGE=routed FAE_ODB=build/fae_top/6_final.odb \
+	  FAE_SETTINGS=flow/fae_top.tcl openroad -no_init -no_splash -exit checks/floorplan_rules.tcl
 	@checks/ci_summary.sh $(SIGNOFF_RESULTS)
 
 times:

@@ -87,11 +87,18 @@ foreach net [$block getNets] {
   } else {
     set wire [$net getWire]
     if {$wire ne "NULL"} {
-      foreach shape [$wire getShapes] {
-        if {[$shape isVia]} {
+      set decoder [odb::dbWireDecoder]
+      $decoder begin $wire
+      while {[set op [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+        if {$op == $odb::dbWireDecoder_PATH || $op == $odb::dbWireDecoder_JUNCTION || $op == $odb::dbWireDecoder_SHORT} {
+          set layer [$decoder getLayer]
+        } elseif {$op == $odb::dbWireDecoder_VIA} {
+          set layer [[$decoder getVia] getTopLayer]
+        } elseif {$op == $odb::dbWireDecoder_TECH_VIA} {
+          set layer [[$decoder getTechVia] getTopLayer]
+        } else {
           continue
         }
-        set layer [$shape getTechLayer]
         if {[$layer getRoutingLevel] > $signal_limit} {
           incr high_signal
         }
@@ -389,10 +396,12 @@ proc chain_next {net} {
   if {[llength $flops] == 1} {
     return [list flop [lindex $flops 0]]
   }
-  # A buffer or inverter continues the chain when up to eight more of them lead to a scan input or a scan output.
+  # A buffer or inverter continues the chain when a few more of them lead to a scan
+  # input or a scan output. At the top a scan input passes its port buffer, the channel
+  # repeaters and the routed repair's wire buffers, nine in all in route-top-9.
   set continuing {}
   foreach pass $passes {
-    if {[leads_on [output_net $pass] 8]} {
+    if {[leads_on [output_net $pass] 24]} {
       lappend continuing $pass
     }
   }
