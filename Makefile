@@ -150,6 +150,8 @@ report-final: $(BUILD)/reports/6_final.done
 # SIGN-OFF
 # Both levels from this checkout to GDS, the sign-off command on each (the partition
 # first, since the top's levels check reads its run), and the project's own checks.
+# The ECO revision follows from the base's routed databases (eco.mk), with the same
+# steps on its own databases and the comparisons with the base.
 # Every step runs, and the summary counts the failures. SIGNOFF_RECORD=--record makes
 # the sign-off runs write their figures to runs/signoff.csv, after a change that moves them.
 SIGNOFF_RECORD ?=
@@ -180,6 +182,22 @@ signoff:
 	  FAE_SETTINGS=flow/fae_bank.tcl openroad -no_init -no_splash -exit checks/floorplan_rules.tcl
 	-@$(SIGNOFF_STEP) floorplan-fae_top env FAE_LEVEL=fae_top FAE_STAGE=routed FAE_ODB=build/fae_top/6_final.odb \
 	  FAE_SETTINGS=flow/fae_top.tcl openroad -no_init -no_splash -exit checks/floorplan_rules.tcl
+	-@$(SIGNOFF_STEP) build-eco-fae_bank $(MAKE) --no-print-directory eco eco-views LEVEL=fae_bank
+	-@$(SIGNOFF_STEP) build-eco-fae_top $(MAKE) --no-print-directory eco LEVEL=fae_top
+	-@$(SIGNOFF_STEP) handoff-eco-fae_bank $(MAKE) --no-print-directory handoff REVISION=eco LEVEL=fae_bank
+	-@$(SIGNOFF_STEP) handoff-eco-fae_top $(MAKE) --no-print-directory handoff REVISION=eco LEVEL=fae_top
+	-@$(SIGNOFF_STEP) signoff-fae_bank-eco signoff run signoff/fae_bank_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD)
+	-@$(SIGNOFF_STEP) signoff-fae_top-eco signoff run signoff/fae_top_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD)
+	-@$(SIGNOFF_STEP) eco-count-fae_bank $(MAKE) --no-print-directory eco-count LEVEL=fae_bank
+	-@$(SIGNOFF_STEP) eco-count-fae_top $(MAKE) --no-print-directory eco-count LEVEL=fae_top
+	-@$(SIGNOFF_STEP) eco-count-fault $(MAKE) --no-print-directory eco-count-fault LEVEL=fae_bank
+	-@$(SIGNOFF_STEP) eco-floorplan-fae_bank $(MAKE) --no-print-directory eco-floorplan LEVEL=fae_bank
+	-@$(SIGNOFF_STEP) eco-floorplan-fae_top $(MAKE) --no-print-directory eco-floorplan LEVEL=fae_top
+	-@$(SIGNOFF_STEP) eco-floorplan-fault $(MAKE) --no-print-directory eco-floorplan-fault LEVEL=fae_bank
+	-@$(SIGNOFF_STEP) flat-timing-eco checks/flat_timing.sh --revision eco
+	-@$(SIGNOFF_STEP) clock-transition-eco checks/clock_transition.sh --revision eco
+	-@$(SIGNOFF_STEP) figures-eco-fae_bank checks/design_figures.sh --revision eco fae_bank
+	-@$(SIGNOFF_STEP) figures-eco-fae_top checks/design_figures.sh --revision eco fae_top
 	@checks/ci_summary.sh $(SIGNOFF_RESULTS)
 
 times:
@@ -203,5 +221,6 @@ endif
 -include ci.mk
 -include handoff.mk
 -include clock_image.mk
+-include eco.mk
 
 FORCE:

@@ -4,6 +4,7 @@ scopes=()
 modes=()
 corners=()
 fault=
+revision=base
 
 fail() {
   echo "FAIL clock_transition $*"
@@ -16,9 +17,11 @@ while [ $# -gt 0 ]; do
     --mode) modes+=("$2"); shift 2 ;;
     --corner) corners+=("$2"); shift 2 ;;
     --fault) fault=$2; shift 2 ;;
+    --revision) revision=$2; shift 2 ;;
     *) fail "unknown argument $1" ;;
   esac
 done
+[[ $revision =~ ^(base|eco)$ ]] || fail "unknown revision $revision"
 [ ${#scopes[@]} -gt 0 ] || scopes=(fae_bank fae_top flat)
 [ ${#modes[@]} -gt 0 ] || modes=(func shift)
 [ ${#corners[@]} -gt 0 ] || corners=(slow typical fast)
@@ -33,14 +36,23 @@ for corner in "${corners[@]}"; do
 done
 
 # INPUTS
-# The defaults are the flow's routed outputs and the partition's timing models. Each
-# can be pointed elsewhere, for example at what signoff writes.
-export TRANSITION_TOP_NETLIST=${TRANSITION_TOP_NETLIST:-build/fae_top/6_final.v}
-export TRANSITION_TOP_SPEF=${TRANSITION_TOP_SPEF:-build/fae_top/6_final.spef}
-export TRANSITION_BANK_NETLIST=${TRANSITION_BANK_NETLIST:-build/fae_bank/6_final.v}
-export TRANSITION_BANK_SPEF=${TRANSITION_BANK_SPEF:-build/fae_bank/6_final.spef}
-views=${TRANSITION_PARTITION_VIEWS:-build/fae_bank/views}
-root=${TRANSITION_OUT:-build/clock_transition}
+# The defaults are the flow's routed outputs and the partition's timing models of the
+# revision, and its constraints. Each can be pointed elsewhere, for example at what
+# signoff writes.
+builds=build
+suffix=
+root=build/clock_transition
+if [ $revision = eco ]; then
+  builds=build/eco
+  suffix=.eco
+  root=build/clock_transition_eco
+fi
+export TRANSITION_TOP_NETLIST=${TRANSITION_TOP_NETLIST:-$builds/fae_top/6_final.v}
+export TRANSITION_TOP_SPEF=${TRANSITION_TOP_SPEF:-$builds/fae_top/6_final.spef}
+export TRANSITION_BANK_NETLIST=${TRANSITION_BANK_NETLIST:-$builds/fae_bank/6_final.v}
+export TRANSITION_BANK_SPEF=${TRANSITION_BANK_SPEF:-$builds/fae_bank/6_final.spef}
+views=${TRANSITION_PARTITION_VIEWS:-$builds/fae_bank/views}
+root=${TRANSITION_OUT:-$root}
 
 for tool in sta timeout; do
   command -v $tool > /dev/null || fail "missing tool $tool"
@@ -51,7 +63,7 @@ for scope in "${scopes[@]}"; do
   level=fae_top
   [ "$scope" = fae_bank ] && level=fae_bank
   for mode in "${modes[@]}"; do
-    inputs+=("constraints/$level.$mode.sdc")
+    inputs+=("constraints/$level$suffix.$mode.sdc")
   done
   [ "$scope" != fae_top ] && inputs+=("$TRANSITION_BANK_NETLIST" "$TRANSITION_BANK_SPEF")
   [ "$scope" != fae_bank ] && inputs+=("$TRANSITION_TOP_NETLIST" "$TRANSITION_TOP_SPEF")
@@ -95,7 +107,7 @@ for scope in "${scopes[@]}"; do
       mkdir -p "$reports"
       start=$SECONDS
       TRANSITION_SCOPE=$scope TRANSITION_MODE=$mode TRANSITION_CORNER=$corner TRANSITION_REPORTS=$reports \
-      TRANSITION_SDC=constraints/$level.$mode.sdc TRANSITION_PARTITION_LIB=$views/fae_bank_$corner.lib \
+      TRANSITION_SDC=constraints/$level$suffix.$mode.sdc TRANSITION_PARTITION_LIB=$views/fae_bank_$corner.lib \
         timeout 1800 sta -no_init -no_splash -threads 2 -exit checks/clock_transition.tcl \
         > "$reports/session.log" 2>&1
       status=$?

@@ -4,6 +4,7 @@ utilization_limit=53.0
 slvt_limit=28.0
 fault=
 placement=
+revision=base
 arguments=()
 
 fail() {
@@ -17,25 +18,37 @@ while [ $# -gt 0 ]; do
     --slvt-limit) slvt_limit=$2; shift 2 ;;
     --fault) fault=$2; shift 2 ;;
     --placement) placement=1; shift ;;
+    --revision) revision=$2; shift 2 ;;
     -*) fail "unknown option $1" ;;
     *) arguments+=("$1"); shift ;;
   esac
 done
 level=${arguments[0]}
 [[ $level =~ ^(fae_bank|fae_top)$ ]] || fail "name the level, fae_bank or fae_top"
+[[ $revision =~ ^(base|eco)$ ]] || fail "unknown revision $revision"
 [ ${#arguments[@]} -le 2 ] || fail "too many arguments"
 for limit in "$utilization_limit" "$slvt_limit"; do
   [[ $limit =~ ^[0-9]+(\.[0-9]+)?$ ]] || fail "limit $limit is not a number"
 done
 
 # INPUTS
-# The database defaults to the routed one. Its parasitics and the functional constraints
-# can be pointed elsewhere, for example at what signoff writes, and a database before
-# routing is judged with the placement estimate (--placement).
-odb=${arguments[1]:-build/$level/6_final.odb}
-spef=${FIGURES_SPEF:-build/$level/6_final.spef}
-sdc=${FIGURES_SDC:-constraints/$level.func.sdc}
-reports=${FIGURES_REPORTS:-build/design_figures/$level}
+# The database defaults to the routed one of the revision, with its extraction,
+# functional constraints and partition views. The parasitics and constraints can be
+# pointed elsewhere, for example at what signoff writes, and a database before routing
+# is judged with the placement estimate (--placement).
+builds=build
+constraints=constraints/$level
+reports=build/design_figures/$level
+if [ $revision = eco ]; then
+  builds=build/eco
+  constraints=constraints/$level.eco
+  reports=build/design_figures/eco/$level
+fi
+odb=${arguments[1]:-$builds/$level/6_final.odb}
+spef=${FIGURES_SPEF:-$builds/$level/6_final.spef}
+sdc=${FIGURES_SDC:-$constraints.func.sdc}
+reports=${FIGURES_REPORTS:-$reports}
+export FIGURES_PARTITION_VIEWS=$builds/fae_bank/views
 
 command -v openroad > /dev/null || fail "missing tool openroad"
 [ -d "${FLOW_HOME:-/missing}/platforms/asap7/lib/NLDM" ] || fail "missing the ASAP7 Liberty under FLOW_HOME"
@@ -49,7 +62,7 @@ else
 fi
 if [ $level = fae_top ]; then
   for corner in slow fast; do
-    [ -s build/fae_bank/views/fae_bank_$corner.lib ] || fail "missing build/fae_bank/views/fae_bank_$corner.lib"
+    [ -s $FIGURES_PARTITION_VIEWS/fae_bank_$corner.lib ] || fail "missing $FIGURES_PARTITION_VIEWS/fae_bank_$corner.lib"
   done
 fi
 

@@ -28,6 +28,9 @@ proc touch {name reason} {
 }
 
 # LIBERTY AND DATABASE
+if {[info exists partition_libs]} {
+  set partition_libs [dict map {name file} $partition_libs {file join $::env(FIGURES_PARTITION_VIEWS) [file tail $file]}]
+}
 define_corners slow fast
 foreach corner {slow fast} {
   foreach lib [concat [cell_libraries $corner {L R SL}] $macro_libs] {

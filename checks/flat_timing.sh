@@ -3,6 +3,7 @@ cd "$(dirname "$0")/.." || exit 1
 modes=()
 corners=()
 fault=
+revision=base
 
 fail() {
   echo "FAIL flat_timing $*"
@@ -14,9 +15,11 @@ while [ $# -gt 0 ]; do
     --mode) modes+=("$2"); shift 2 ;;
     --corner) corners+=("$2"); shift 2 ;;
     --fault) fault=$2; shift 2 ;;
+    --revision) revision=$2; shift 2 ;;
     *) fail "unknown argument $1" ;;
   esac
 done
+[[ $revision =~ ^(base|eco)$ ]] || fail "unknown revision $revision"
 [ ${#modes[@]} -gt 0 ] || modes=(func shift)
 [ ${#corners[@]} -gt 0 ] || corners=(slow fast)
 for mode in "${modes[@]}"; do
@@ -27,15 +30,24 @@ for corner in "${corners[@]}"; do
 done
 
 # INPUTS
-# The defaults are the flow's routed outputs. Each can be pointed elsewhere, for
-# example at the netlists and parasitics that signoff writes.
-export FLAT_TOP_NETLIST=${FLAT_TOP_NETLIST:-build/fae_top/6_final.v}
-export FLAT_TOP_SPEF=${FLAT_TOP_SPEF:-build/fae_top/6_final.spef}
-export FLAT_BANK_NETLIST=${FLAT_BANK_NETLIST:-build/fae_bank/6_final.v}
-export FLAT_BANK_SPEF=${FLAT_BANK_SPEF:-build/fae_bank/6_final.spef}
-func_sdc=${FLAT_FUNC_SDC:-constraints/fae_top.func.sdc}
-shift_sdc=${FLAT_SHIFT_SDC:-constraints/fae_top.shift.sdc}
-root=${FLAT_OUT:-build/flat_timing}
+# The defaults are the flow's routed outputs of the revision, and its constraints.
+# Each can be pointed elsewhere, for example at the netlists and parasitics that
+# signoff writes.
+builds=build
+constraints=constraints/fae_top
+root=build/flat_timing
+if [ $revision = eco ]; then
+  builds=build/eco
+  constraints=constraints/fae_top.eco
+  root=build/flat_timing_eco
+fi
+export FLAT_TOP_NETLIST=${FLAT_TOP_NETLIST:-$builds/fae_top/6_final.v}
+export FLAT_TOP_SPEF=${FLAT_TOP_SPEF:-$builds/fae_top/6_final.spef}
+export FLAT_BANK_NETLIST=${FLAT_BANK_NETLIST:-$builds/fae_bank/6_final.v}
+export FLAT_BANK_SPEF=${FLAT_BANK_SPEF:-$builds/fae_bank/6_final.spef}
+func_sdc=${FLAT_FUNC_SDC:-$constraints.func.sdc}
+shift_sdc=${FLAT_SHIFT_SDC:-$constraints.shift.sdc}
+root=${FLAT_OUT:-$root}
 
 command -v sta > /dev/null || fail "missing tool sta"
 [ -d "${FLOW_HOME:-/missing}/platforms/asap7/lib/NLDM" ] || fail "missing the ASAP7 Liberty under FLOW_HOME"

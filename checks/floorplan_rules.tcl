@@ -546,6 +546,78 @@ verdict [expr {$plain_flops == 0}] chains/plain "$plain_flops flops without scan
 verdict [expr {$synchronizer_scan == 0}] chains/synchronizer_scan "$synchronizer_scan synchronizer flops made scan flops"
 verdict [expr {$off_chain == 0}] chains/coverage "$off_chain scan flops off the chains"
 
+# BASE COMPARISON
+# An ECO database (FAE_BASE_ODB names its base) keeps the base's macros, outline and pins
+# exactly. Macros are compared here rather than by sign-off's frozen placement, which
+# would also hold every standard cell that the ECO moves.
+if {[info exists ::env(FAE_BASE_ODB)]} {
+  set base_db [odb::dbDatabase_create]
+  odb::read_db $base_db $::env(FAE_BASE_ODB)
+  set base_block [[$base_db getChip] getBlock]
+
+  proc macro_state {block} {
+    set state {}
+    foreach inst [$block getInsts] {
+      if {[[$inst getMaster] isBlock]} {
+        dict set state [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient] [$inst getPlacementStatus]]
+      }
+    }
+    return $state
+  }
+  set base_macros [macro_state $base_block]
+  set eco_macros [macro_state $block]
+  set differing {}
+  dict for {name was} $base_macros {
+    if {![dict exists $eco_macros $name]} {
+      lappend differing "$name missing"
+    } elseif {[dict get $eco_macros $name] ne $was} {
+      lappend differing "$name [dict get $eco_macros $name], base $was"
+    }
+  }
+  dict for {name now} $eco_macros {
+    if {![dict exists $base_macros $name]} {
+      lappend differing "$name added"
+    }
+  }
+  foreach line [lrange $differing 0 4] {
+    puts "info  $line"
+  }
+  verdict [expr {[dict size $base_macros] > 0 && ![llength $differing]}] base/macros \
+    "[llength $differing] of [dict size $base_macros] macros differ from $::env(FAE_BASE_ODB)"
+
+  set outline_same [expr {[box_um [$base_block getDieArea]] eq [box_um $die] && [box_um [$base_block getCoreArea]] eq [box_um $core]}]
+  verdict $outline_same base/outline "die [box_um $die], core [box_um $core]"
+
+  proc pin_shapes {block} {
+    set shapes {}
+    foreach bterm [$block getBTerms] {
+      set boxes {}
+      foreach bpin [$bterm getBPins] {
+        foreach box [$bpin getBoxes] {
+          lappend boxes [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+      }
+      dict set shapes [$bterm getName] [lsort $boxes]
+    }
+    return $shapes
+  }
+  set base_pins [pin_shapes $base_block]
+  set eco_pins [pin_shapes $block]
+  set moved_pins {}
+  dict for {name boxes} $base_pins {
+    if {![dict exists $eco_pins $name] || [dict get $eco_pins $name] ne $boxes} {
+      lappend moved_pins $name
+    }
+  }
+  dict for {name boxes} $eco_pins {
+    if {![dict exists $base_pins $name]} {
+      lappend moved_pins $name
+    }
+  }
+  verdict [expr {![llength $moved_pins]}] base/pins \
+    "[llength $moved_pins] of [dict size $base_pins] pins with other shapes[expr {[llength $moved_pins] ? " ([lrange $moved_pins 0 4])" : ""}]"
+}
+
 puts "floorplan rules: $checked checked, $failures failed"
 if {$failures > 0} {
   exit 1
