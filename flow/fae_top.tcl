@@ -138,6 +138,10 @@ set slew_margin_pct 10
 # ended 11 ps short against a 15 ps margin.
 set routed_setup_margin_ps 25
 
+# The routed repair leaves a 20% slew margin: with 10% a channel repeater's input came
+# out of the reroute at 121.4 ps (route-top-10).
+set routed_slew_margin_pct 20
+
 # Detailed routing took some nets from under the limit at global route to up to 187 ps
 # at SS, so the global-route repair buffers to a 30% slew margin. The routed repair
 # splits nets whose new parts carry no parasitics until the reroute: in route-top-3 its
