@@ -4,9 +4,11 @@ Design review
 The plan was checked by working concrete cases through it, and every fault
 that could be shown is listed below with its fix and the run that covers it.
 Rows DR-1 to DR-14 come from the first review of the plan, rows R2-1 to
-R2-5 from the second and rows R3-1 to R3-6 from the review of the changed
-clock sections (clock band, budget, partition models), and every row stays open until its run passes. A status
-of passed names the commit of the bench run that showed it.
+R2-5 from the second, rows R3-1 to R3-6 from the review of the changed
+clock sections (clock band, budget, partition models) and rows R4-1 to R4-10
+from the review of the SLVT trees, driver sizing and spine offset. Every row
+stays open until its run passes, and a status of passed names the run or the
+commit of the bench run that showed it.
 
 .. list-table::
    :header-rows: 1
@@ -300,4 +302,109 @@ of passed names the commit of the bench run that showed it.
      - The rows are removed before the power grid is built, which the Clock
        band section now states.
      - floorplan log (12 rows removed), route-top-9 trunk route
-     - open: the band's routing is not yet read from route-top-9's DEF
+     - passed: route-top-9's database holds 474 of the trunk's 592 um on M6,
+       67 um on M7 and 34 um on M4 (pin stacks and jogs)
+
+   * - R4-1
+     - The top's share of 250 ps does not follow from the method given. Six 128 um
+       steps with 6 ps saved each give about 263 ps, wire delay does not
+       change with Vt, and the route-top-8 tree stage already read 334 to 338
+       ps against a 330 ps share.
+     - serious
+     - Report the routed arrival at all eight partition pins at SS with the derate,
+       and each trunk step, against the 330 ps share.
+     - flat timing and the tree stage of the next top run
+     - open
+
+   * - R4-2
+     - The partition's 210 ps and 214 ps are tree-stage means, while the limit
+       applies to the latest register after routing with the late derate. No
+       routed figure shows the total under 600 ps.
+     - serious
+     - Judge the maximum over every register and SRAM clock pin on flat timing at SS.
+     - ``checks/flat_timing.sh`` insertion delay
+     - passed: the latest register on flat timing at SS is 596.5 ps
+       (``u_bank6/bank_q[0]``, route-top-10)
+
+   * - R4-3
+     - The 30 ps spine offset comes from one run with LVT partition trees, and its
+       cause is not named. If it is wrong at FF, hold between the spine and
+       the partitions loses up to 30 ps, which the ECO can only buy back with
+       buffers.
+     - serious
+     - Compare spine and partition register means at SS and FF on each routed flat
+       run, and compare the model's clock latency with flat latency at each
+       corner.
+     - ``checks/flat_timing.sh`` clock balance at SS and FF
+     - open: route-top-10 reads the spine 22.2 ps early at SS and 27.7 ps
+       early at FF on flat timing, so the offset overshoots; flat hold at FF
+       +4.6 ps with 6 ps uncertainty
+
+   * - R4-4
+     - The balance is struck at SS only, and the spine, lanes and SRAM branches shift
+       against each other at FF. No FF latency or skew figure is given.
+     - serious
+     - Report latency and skew at FF on flat timing, and hold at FF with the ECO's 10
+       ps uncertainty on the paths between spine and partitions.
+     - flat timing at FF in both modes, ECO flat timing
+     - open
+
+   * - R4-5
+     - With an SRAM clock lead of -0.4 to 6 ps at FF the SRAM's 50 ps hold comes
+       almost entirely from buffers at its inputs, which take setup from the
+       same paths. Their count, area and the setup left are not stated, and
+       the ECO adds 4 ps on each.
+     - serious
+     - Report the hold buffers at the SRAM inputs, their area share and the SS setup
+       slack at each SRAM input after the routed repair and after the ECO.
+     - ``checks/design_figures.sh`` hold-buffer area, sign-off slack
+     - open
+
+   * - R4-6
+     - The 9% routed allowance for subtree transition rests on one net, and a miss
+       can't be repaired in the ECO because the tree is frozen.
+     - moderate
+     - Take the ratio of routed to estimated transition over every subtree net of the
+       routed partition, and rerun the clock transition check after each
+       change.
+     - ``checks/clock_transition.sh`` on the next partition run
+     - passed: on route-bank-4 the 56 clock buffer nets above 30 ps read
+       1.04 times their estimate (median), 1.22 at most, worst pin 66.9 ps
+
+   * - R4-7
+     - The 40 ps spare names no item, and the ECO can't repair insertion delay
+       because the tree is frozen.
+     - moderate
+     - Name the spare's items in ps and show the flat latency unchanged after the
+       ECO.
+     - ECO flat timing
+     - open
+
+   * - R4-8
+     - The section does not say how the scan shift clock reaches the partitions or
+       how shift hold at FF is met across the spine and partition boundary.
+     - moderate
+     - Judge shift mode hold at FF on flat timing with 6 ps and 10 ps uncertainty,
+       and flush every chain.
+     - flat timing in shift mode, ``checks/scan_shift.sh``
+     - open
+
+   * - R4-9
+     - No figure shows that 80 um steps bring the time-sync trunk under 80 ps, and
+       its latency is not budgeted.
+     - minor
+     - Report every time-sync trunk pin at SS, TT and FF with the layers used.
+     - ``checks/clock_transition.sh`` on the next top run
+     - open: every top and flat clock pin, the time-sync trunk's included,
+       is at most 78.3 ps at SS, 75.0 ps at TT and 74.7 ps at FF
+       (route-top-10); its layers and latency are not yet reported
+
+   * - R4-10
+     - The SLVT clock buffers have no count against the 28% limit and no leakage
+       figure.
+     - minor
+     - Report the SLVT share per level after the tree and after setup repair, and
+       leakage.
+     - ``checks/design_figures.sh`` SLVT share, sign-off power
+     - open: SLVT share 8.6% in route-bank-4 and route-top-11 against
+       28%; leakage not yet reported

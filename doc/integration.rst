@@ -5,8 +5,10 @@ The chip takes ``fae_top`` as one hard block of 684 x 342 um, placed twice,
 once per pair of 400G ports. It holds eight placements of the hardened
 partition ``fae_bank`` (159 x 135 um) and the spine logic between their two
 rows. Both revisions are delivered with the same outline, pins and clock tree.
-The base revision comes from runs route-bank-2 and route-top-8. The ECO
-revision is built on those databases.
+The base revision comes from runs route-bank-4 and route-top-11. The ECO
+revision is built on those databases by the scripts in ``eco/``; it has so far
+run only on earlier databases (route-bank-3), and its figures are not yet
+those of a delivered revision.
 
 Views
 -----
@@ -177,40 +179,32 @@ in the base revision (10 ps in the ECO revision).
 
 The neighbours on both streams balance their port registers to the mean
 arrival of ``clk`` at the block's registers, because every port budget counts
-from it. The figures below are those of route-top-8. The clock tree is being
-redesigned, and they will change with the new tree:
+from it. The figures below are from flat timing of route-top-10, whose clock
+tree route-top-11 keeps (route-top-11 reran only the routed repair):
 
 .. list-table::
    :header-rows: 1
 
-   * - Figure (route-top-8)
+   * - Figure (route-top-10, flat)
      - SS
-     - TT
      - FF
-   * - Mean ``clk`` arrival at the top's registers (sign-off)
-     - 669.7 ps
-     - 528.5 ps
-     - 447.1 ps
-   * - Mean ``ts_clk`` arrival at the top's registers (sign-off)
-     - 261.2 ps
-     - 211.8 ps
-     - 182.9 ps
-   * - Skew between the port registers (sign-off)
-     - 12.2 ps
-     -
-     -
-   * - Latest ``clk`` register, flat across the hierarchy
-     - 739.2 ps
-     -
-     -
-   * - ``clk`` skew, flat across the hierarchy
-     - 86.4 ps
-     -
-     -
+   * - Mean ``clk`` arrival at the top's own registers
+     - 527.1 ps
+     - 366.1 ps
+   * - Mean ``clk`` arrival at the partitions' registers
+     - 549.3 ps
+     - 393.8 ps
+   * - Latest ``clk`` register
+     - 596.5 ps
+     - 422.6 ps
+   * - ``clk`` skew across the hierarchy
+     - 94.6 ps
+     - 74.0 ps
 
 The specification's insertion delay limit is 600 ps through the hierarchy,
-with 100 ps of skew. The latest register misses it (739.2 ps), and the item
-is open.
+with 100 ps of skew. Both are met, with 3.5 ps and 5.4 ps to spare at SS. The
+ECO revision keeps the clock tree, so these figures hold for it too once its
+flat timing confirms them.
 
 Port budgets
 ------------

@@ -624,7 +624,11 @@ is up.
 runs north to the spine and east to its centre, where an H-tree feeds the eight
 partition clock pins at equal delay. The spine's registers are balanced to the
 partition registers, not to the partition pins, using the clock latency in the
-partition's timing model.
+partition's timing model. The balance is struck at SS, where the insertion delay
+is judged, on the tree stage's global route. The routed spine tree came out 30 ps
+later against the partition registers than that route showed (+5.3 ps on the
+tree stage, +34.7 ps on flat timing of route-top-9), so the spine aims 30 ps
+early.
 
 Insertion delay budget
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -658,8 +662,13 @@ BUFx16f (LVT) step of 128 um on the 0.160 um M7 rule took 43 ps, 34 ps per
 The partition's share is its depth from the clock pin: a root buffer, a
 repeater on root wires over 60 um, the region's tap, the clock gate (with one
 delay buffer ahead of the lanes gate) and three levels of subtree buffers, six
-to eight stages. Its registers lie 221 ps (mean) behind the pin at SS on the
-partition's tree stage and 222 ps on flat timing of route-top-8.
+to eight stages. With LVT subtree buffers its registers lay 222 ps (mean) behind
+the pin at SS on the partition's tree stage, and the lanes registers, behind the
+lanes gate's delay buffer, reached 617 ps on flat timing of route-top-9, above
+the limit. Every clock buffer of both levels is therefore SLVT, except the delay
+buffers. The branch balance aims at the latest branch's mean at the start (at
+most 220 ps), which puts the partition registers at 210 ps (mean) and the lanes
+branch at 214 ps on the tree stage.
 
 M6 and M7 take only the widths of the kit's width table (0.032, 0.160, 0.288 um
 and up), and a double width breaks the rule that a width must not be an even
@@ -687,15 +696,24 @@ Clock transition
 Every pin of every clock net must see at most 80 ps at SS, TT and FF, which
 ``checks/clock_transition.sh`` judges in the partition, in the top and flat.
 The top's repeaters stand at most 160 um apart on the trunk and H-tree and
-80 um apart on the spine tree. In the partition the root wires take a repeater
-every 60 um, since the 98 um root wire to the north-middle tap reached 93.6 ps
-at the tap's input in one step (route-bank-2).
+80 um apart on the spine tree and on the time-sync trunk, which runs outside the
+clock band (its third 160 um step reached 100.6 ps at SS in route-top-9). In the
+partition the root wires take a repeater every 60 um, since the 98 um root wire
+to the north-middle tap reached 93.6 ps at the tap's input in one step
+(route-bank-2). The tree builder gives every subtree root the same buffer, so
+the flow sizes up each subtree buffer whose loads see more than 65 ps at SS on
+the tree stage's estimate. Routed wires added about 9% there: a BUFx8 root
+driving sixteen BUFx12 read 74 ps on the estimate and 80.6 ps routed
+(route-bank-3).
 
-Each bank's four SRAM clock pins hang on a branch of their own, about 50 ps
-ahead of the bank's registers. A register launches at least 50 ps after the
-SRAM samples, which covers the SRAM's 50 ps hold without buffers. The read
-path gains the same 50 ps, and the address and write-data paths have the slack
-to give it.
+Each bank's four SRAM clock pins hang on a branch of their own, fed from a
+buffer beside the nearest tap so that they lead the bank's registers. The
+branch aims 50 ps ahead, but even without delay buffers it reaches only 18 to
+26 ps of lead at SS and -0.4 to 6 ps at FF on the tree stage of route-bank-4,
+since the SRAM clock still passes the root wire and a tap-level buffer. The
+hold repair covers the rest of the SRAM's 50 ps hold with buffers at its
+inputs. The read path gains the lead, and the address and write-data paths
+have the slack to give it.
 
 Port budgets
 ------------

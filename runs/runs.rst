@@ -262,3 +262,51 @@ Area is cells and taps without SRAMs, in um2. Records are linked by name.
      - 0
      - 6,314.5
      - top_route_5
+
+   * - route-bank-4
+     - fae_bank
+     - 510942c
+     - GDS, SIGNOFF PASS
+     - +6.5
+     - 0.0
+     - +4.6
+     - 0
+     - 0
+     - 5,281.1
+     - top_route_6
+
+   * - route-top-10
+     - fae_top
+     - b37a1ef
+     - GDS, flat timing pass (SS, FF, both modes)
+     - +25.4
+     - 0.0
+     - +8.1
+     - 0
+     - 0
+     - not kept (rerun as route-top-11)
+     - top_route_6
+
+   * - route-top-11
+     - fae_top
+     - 6bfa56b
+     - GDS from route-top-10's route, sign-off FAIL (electrical, record)
+     - +22.9
+     - 0.0
+     - +8.1
+     - 0
+     - 0
+     - 6,088.1
+     - top_route_6
+
+   * - eco-bank-trial
+     - fae_bank
+     - eee4b90
+     - ECO on route-bank-3, sign-off FAIL (slack, electrical)
+     - -11.9
+     - 
+     - +5.0
+     - 
+     - 0
+     - 
+     - top_route_6

@@ -14,64 +14,73 @@ hardened partition `fae_bank`.
 <img src="runs/fae_top_route.png" width="500" alt="fae_top routed">
 
 *`fae_top` routed: eight `fae_bank` partitions in two rows around the 60 um
-spine (run route-top-8, flow of commit c6688cf, see the run table).*
+spine (run route-top-11, flow of commit 6bfa56b, see the run table).*
 
 ## Status
 
-The design is **not signed off**. It is signed off only when one `make
-signoff` from a clean checkout with an empty build folder passes every step
-at both levels, and that run has not been made yet.
+The design is **not signed off**, and release 1.0 is not declared. The
+design is signed off only when one `make signoff` from a clean checkout with
+an empty build folder passes every step for both revisions at both levels,
+and that run has not been made yet.
 
-The last whole sign-off runs are route-bank-2 (flow of commit df20ca8) and
-route-top-8 (flow of commit c6688cf), each SIGNOFF PASS (figures in
-`runs/signoff.csv`). Their project checks then missed the insertion delay
-(739.2 ps), flat setup (-0.2 ps) and the 80 ps clock transition (top trunk
-108.5 ps, partition tap 93.6 ps). The causes and fixes are in run record
-top_route_5: the top's trunk dropped to M4 under the supply via stacks (now a
-12-row clock band and SLVT repeaters), the partition's timing model left the
-derates out of its input arcs (now rewritten from derated checks), and a
-partition root wire had no repeater (now one every 60 um).
+Base revision, closure runs of commit 6bfa56b (run record top_route_6):
 
-With those fixes (commit 362e773), route-top-9 on route-bank-3 reads flat
-setup +20.0 ps and hold +16.9 ps at SS and an insertion delay of 619.3 ps,
-still 19 ps over, and route-bank-3's sign-off fails its electrical check on
-17 data pins at 123.2 ps. Neither new database has had a whole sign-off run.
-Open items are in `signoff/pending` and below. Figures in the table are from
-route-bank-2 and route-top-8 unless a row names another run.
+- Closed: route-bank-4 is SIGNOFF PASS (whole run). On route-top-11, the
+  top of route-bank-4, flat timing passes at SS and FF in both modes, with the
+  insertion delay at 596.0 ps (limit 600) and skew 94.2 ps (limit 100), and
+  the scan shift check passes every chain of both levels. The clock transition
+  check passes every clock pin of both levels and flat (worst 78.3 ps at SS,
+  route-bank-4 and route-top-10, whose clock tree route-top-11 keeps).
+- Open: the top's data transition. The routed repair works on wires that
+  its own reroute then changes. With a 10% slew margin one channel repeater
+  input came out at 121.4 ps (route-top-10). With 20% (route-top-11) the
+  repair split more nets, and one of its own BUFx4f wire repeaters
+  (`wire35037`), which had no parasitics on its new wire until the reroute,
+  drives 132.5 ps into `place28320/A`. route-top-11's whole sign-off run is
+  SIGNOFF FAIL on that pin (electrical) and on its record check, since its
+  figures are not yet in `runs/signoff.csv`; its 28 other checks pass,
+  setup +22.9 ps and hold +6.4 ps among them.
+- Open: the ECO revision. Its scripts are in the repository and were tried
+  on route-bank-3, before the base closed. There the partition ECO touched
+  2.95% of the instances and its sign-off failed on one setup endpoint
+  (-11.9 ps into `scan_out[2]`) and five data pins at up to 96.3 ps; the top
+  ECO was not routed. Nothing of the ECO revision has run on route-bank-4 or
+  route-top-11.
 
-| Target | Specification | Measured | Run |
-|---|---|---|---|
-| Uniform throughput | at least 0.8 records/cycle | 0.924 | signoff bench |
-| Repeated-record throughput | 1.0 records/cycle | 1.000 | signoff bench |
-| Commit latency | at most 13 cycles | 12 (four keys in one bank), 9 (one key) | `checks/commit_latency.sh` |
-| Cells as placed | about 200,000 | 321,047: eight partitions of 35,123 (logic 23,322, clock tree 1,405, repair 5,471, hold 4,925) and the top 40,063; the plan counted synthesized cells only, and repair and hold buffers add 40% in the partition | `checks/design_figures.sh`, route-bank-2, route-top-8 |
-| Partition cells | about 23,000 | 25,167 synthesized with scan ports | signoff size |
-| Partition setup at SS, hold at FF | clean | +3.4 ps, +2.3 ps (SIGNOFF PASS) | route-bank-2 |
-| Top setup at SS | clean | +22.9 ps (SIGNOFF PASS), worst at a lane into `u_bank3` | route-top-8 |
-| Top hold at FF | clean | +7.2 ps (SIGNOFF PASS) | route-top-8 |
-| Max transition 120 ps data, 80 ps clock | clean | route-top-8 and route-bank-2 pass sign-off; clock transition check: top 100.6 ps at SS on one time-sync trunk pin (route-top-9, 108.5 ps in route-top-8), partition 80.6 ps on 7 subtree pins (route-bank-3, 93.6 ps in route-bank-2); route-bank-3 misses 120 ps on 17 data pins (123.2 ps) | `checks/clock_transition.sh`, signoff electrical |
-| Partition utilization | 53% routed | 52.8% on 159 x 135 um | `checks/design_figures.sh`, route-bank-2 |
-| Outline | 2:1 top, 12 um channels | 684 x 342 um, partitions 159 x 135 um | route-top-8 |
-| SLVT share | at most 28% per level | 4.7% partition, 4.6% top | `checks/design_figures.sh` |
-| Hold buffers | under 8% of cell area | 6.8% partition, 6.2% top (12.8% in route-top-6, 10.6% in route-top-7) | `checks/design_figures.sh`, route-top-8 |
-| Insertion delay, skew | at most 600 ps, 100 ps | flat timing at SS: 619.3 ps (miss, 739.2 ps in route-top-8), skew 83.6 ps | `checks/flat_timing.sh`, route-top-9 |
-| Flat timing across the hierarchy | clean | setup +20.0 ps, hold +16.9 ps at SS (route-top-9; FF and shift not yet run); -0.2 ps in route-top-8 | `checks/flat_timing.sh`, route-top-9 |
-| Static IR drop | 0.7% partition, 1.3% top | partition 0.37%; top 1.17% VDD, 1.18% VSS | route-bank-2, route-top-8 |
-| Routing, DRC, LVS | clean | partition and top: 0 router markers, DRC and LVS pass | route-bank-2, route-top-8 |
-| Scan shift through every chain | all chains | 12 partition chains, 107 top chains pass | `checks/scan_shift.sh --stage 6_final`, route-top-8 |
-| Mutants | 26 of 30, 14 of 20 in control | partition 30 of 30, 18 of 20 in control; top 29 of 30, 20 of 20; three survivors argued equivalent in doc/verification.rst | signoff mutants, commit 0aebe32 |
-| Coverage | 90% lines and branches | passes at both levels | signoff coverage |
-| ECO figures (90 ps slew, 10 ps hold) | at most 4% of instances touched | 0.56% partition, 0.35% top miss them today | `checks/design_figures.sh` |
+Open items are in `signoff/pending`. Figures in the table name their run.
 
-Closure of the top (run record top_route_4): the spine tree now takes steps
-of at most 80 um, which took the one slew pin away; a closure stage swaps the
-cells of paths under 20 ps of setup to their SLVT twins on the routed
-database, with no wire moved (`flow/vt_swap.tcl`, 69 cells in route-top-8);
-and the top's scan chains are cut into blocks of 40 flops under one clock
-gate each, which took the hold buffers from 10.6% to 6.2% of cell area.
-Open: the insertion delay (the partition registers alone average 682.5 ps
-on flat timing at SS), flat setup on one lane (-0.2 ps) and the top's clock
-trunk buffer inputs above 80 ps, each in `signoff/pending`.
+| Target | Specification | Base revision | Run | ECO revision |
+|---|---|---|---|---|
+| Uniform throughput | at least 0.8 records/cycle | 0.924 | signoff bench | same RTL |
+| Repeated-record throughput | 1.0 records/cycle | 1.000 | signoff bench | same RTL |
+| Commit latency | at most 13 cycles | 12 (four keys in one bank), 9 (one key) | `checks/commit_latency.sh` | same RTL |
+| Cells as placed | about 200,000 | 316,185: eight partitions of 34,939 (logic 23,323, clock tree 1,416, repair 5,561, hold 4,639) and the top 36,673 (logic 22,355, clock tree 1,824, repair 10,926, hold 1,568); the plan counted synthesized cells only, and repair and hold buffers add 44% in the partition | `checks/design_figures.sh`, route-bank-4, route-top-11 | not run |
+| Partition cells | about 23,000 | 25,167 synthesized with scan ports | signoff size | frozen |
+| Partition setup at SS, hold at FF | clean | SIGNOFF PASS (flow +6.5 ps, +4.6 ps) | route-bank-4 | trial on route-bank-3: -11.9 ps setup (FAIL) |
+| Top setup at SS, hold at FF | clean | +22.9 ps, +6.4 ps (sign-off slack passes) | route-top-11 | not run |
+| Flat timing, SS and FF, both modes | clean | setup +15.4 ps (SS), hold +4.6 ps (FF), shift clean | `checks/flat_timing.sh`, route-top-11 | not run |
+| Max transition, data | 120 ps (ECO 90 ps) | partition clean (SIGNOFF PASS); top one pin at 132.5 ps (sign-off FAIL) | route-bank-4, route-top-11 | trial partition: 5 pins up to 96.3 ps |
+| Max transition, clock | 80 ps | 66.9 ps partition, 78.3 ps top and flat (SS) | `checks/clock_transition.sh`, route-bank-4, route-top-10 | frozen tree |
+| Insertion delay, skew | at most 600 ps, 100 ps | 596.0 ps, 94.2 ps at SS (422.1 ps, 73.5 ps at FF) | `checks/flat_timing.sh`, route-top-11 | frozen tree |
+| Partition utilization | 53% routed | 52.7% on 159 x 135 um | `checks/design_figures.sh`, route-bank-4 | trial: 53.4% |
+| Outline | 2:1 top, 12 um channels | 684 x 342 um, partitions 159 x 135 um | floorplan rules | frozen |
+| SLVT share | at most 28% per level | 8.6% partition, 8.6% top | `checks/design_figures.sh`, route-bank-4, route-top-11 | trial partition 4.9% |
+| Hold buffers | under 8% of cell area | 6.4% partition, 1.9% top | `checks/design_figures.sh`, route-bank-4, route-top-11 | trial partition 6.8% |
+| Static IR drop | 2% per rail in all | partition 0.37% VDD, 0.36% VSS (its share 0.7%); top 1.19% VDD, 1.20% VSS (its share 1.3%) | route-bank-4, route-top-11 (sign-off ir passes) | not run |
+| Routing, DRC, LVS | clean | partition and top: routing, DRC and LVS pass in sign-off | route-bank-4, route-top-11 | trial partition DRC and LVS pass |
+| Floorplan and scan rules | all rules | 35 of 35 partition, 37 of 37 top | `checks/floorplan_rules.tcl`, route-bank-4, route-top-9 | trial partition 38 of 38 |
+| Scan shift through every chain | all chains | 12 partition chains, 107 top chains pass | `checks/scan_shift.sh`, route-bank-4, route-top-11 | not run |
+| Mutants | 26 of 30, 14 of 20 in control | partition 30 of 30, 18 of 20 in control; top 29 of 30, 20 of 20; three survivors argued equivalent in doc/verification.rst | signoff mutants | same RTL |
+| Coverage | 90% lines and branches | passes at both levels | signoff coverage | same RTL |
+| ECO instances touched | at most 4% per level | | | trial partition 2.95%; top not run |
+
+## Release
+
+Release 1.0 is not declared. It needs one `make signoff` from a fresh clone
+with an empty build folder in which both levels of both revisions give
+SIGNOFF PASS, `signoff run --release` passes on each configuration and every
+own check passes. Open before that run: the top's data transition after the
+routed repair, and the ECO revision on the closed base.
 
 ## RTL freeze
 
@@ -94,7 +103,8 @@ a report, a review or a failing test. Outlines, from the routed partition at
 | `constraints/` | SDC by level and mode (`func`, `shift`) |
 | `flow/`, `scripts/` | Yosys and OpenROAD scripts, one per stage, and per-level settings |
 | `signoff/`, `designs/` | sign-off configuration and design descriptions |
-| `checks/` | the project's own checks (floorplan and scan rules, four-state reset, commit latency, scan shift, flat timing, design figures) and CI steps |
+| `checks/` | the project's own checks (floorplan and scan rules, four-state reset, commit latency, scan shift, flat timing, clock transition, design figures, ECO instance count) and CI steps |
+| `eco/` | the ECO revision's scripts on the routed base databases |
 | `doc/` | specification, interface, design review, models |
 | `runs/` | run table and records |
 
@@ -121,9 +131,18 @@ ASAP7 kit under `$FLOW_HOME/platforms/asap7`, and Debian's `rumur` for
   Liberty, netlist, SPEF and SDC of a routed level under
   `build/handoff/REVISION/LEVEL/` (`REVISION=eco` from `build/eco/`, and
   `make handoff-all` for both revisions and levels), without running the flow.
+- ECO revision: `make eco LEVEL=fae_bank` and `make eco-views LEVEL=fae_bank`,
+  then `make eco LEVEL=fae_top`, repair the routed base databases into
+  `build/eco/LEVEL/` (scripts in `eco/`, constraints `constraints/*.eco.*.sdc`);
+  `make eco-count LEVEL=...` counts the instances touched against the base, and
+  `make eco-floorplan LEVEL=...` compares SRAMs, outline and pins with it.
+- Pictures: `make clock-image LEVEL=...` draws a level's routed clock tree to
+  `build/LEVEL/reports/6_final.clock.png`.
 - Sign-off: `make signoff` rebuilds both levels, runs `signoff run` on each,
   the partition first, and the project's own checks (flat timing with its
-  planted fault, design figures, scan shift, four-state reset, commit latency).
+  planted fault, clock transition, design figures, scan shift, four-state
+  reset, commit latency, floorplan and scan rules), then builds and signs off
+  the ECO revision of both levels with the same checks on it.
   It takes hours and runs outside CI. With `SIGNOFF_RECORD=--record` the
   sign-off runs write their figures to `runs/signoff.csv`, after a change that
   moves them.
