@@ -40,12 +40,14 @@ Base revision, closure runs of commit 6bfa56b (run record top_route_6):
   SIGNOFF FAIL on that pin (electrical) and on its record check, since its
   figures are not yet in `runs/signoff.csv`; its 28 other checks pass,
   setup +22.9 ps and hold +6.4 ps among them.
-- Open: the ECO revision. Its scripts are in the repository and were tried
-  on route-bank-3, before the base closed. There the partition ECO touched
-  2.95% of the instances and its sign-off failed on one setup endpoint
-  (-11.9 ps into `scan_out[2]`) and five data pins at up to 96.3 ps; the top
-  ECO was not routed. Nothing of the ECO revision has run on route-bank-4 or
-  route-top-11.
+- Open: the ECO revision. On route-bank-4 the partition ECO (three rounds,
+  `make eco eco-views LEVEL=fae_bank`, commit 5bf0bc4) ends with setup
+  +20.1 ps at SS, hold +9.9 ps (SS) and +5.0 ps (FF) with 10 ps uncertainty,
+  data transition 81.0 ps (limit 90) and clock 67.0 ps. It touched 899 of
+  37,888 instances (2.37%). Its sign-off run passes all 29 checks, frozen and
+  equivalence included, and fails only record, since `runs/signoff.csv` has
+  no row for it yet; its utilization is 53.2% against the 53% target. The
+  top ECO has not run on route-top-11.
 
 Open items are in `signoff/pending`. Figures in the table name their run.
 
@@ -56,23 +58,23 @@ Open items are in `signoff/pending`. Figures in the table name their run.
 | Commit latency | at most 13 cycles | 12 (four keys in one bank), 9 (one key) | `checks/commit_latency.sh` | same RTL |
 | Cells as placed | about 200,000 | 316,185: eight partitions of 34,939 (logic 23,323, clock tree 1,416, repair 5,561, hold 4,639) and the top 36,673 (logic 22,355, clock tree 1,824, repair 10,926, hold 1,568); the plan counted synthesized cells only, and repair and hold buffers add 44% in the partition | `checks/design_figures.sh`, route-bank-4, route-top-11 | not run |
 | Partition cells | about 23,000 | 25,167 synthesized with scan ports | signoff size | frozen |
-| Partition setup at SS, hold at FF | clean | SIGNOFF PASS (flow +6.5 ps, +4.6 ps) | route-bank-4 | trial on route-bank-3: -11.9 ps setup (FAIL) |
+| Partition setup at SS, hold at FF | clean | SIGNOFF PASS (flow +6.5 ps, +4.6 ps) | route-bank-4 | +20.1 ps, +5.0 ps (sign-off slack passes), route-bank-4 ECO |
 | Top setup at SS, hold at FF | clean | +22.9 ps, +6.4 ps (sign-off slack passes) | route-top-11 | not run |
 | Flat timing, SS and FF, both modes | clean | setup +15.4 ps (SS), hold +4.6 ps (FF), shift clean | `checks/flat_timing.sh`, route-top-11 | not run |
-| Max transition, data | 120 ps (ECO 90 ps) | partition clean (SIGNOFF PASS); top one pin at 132.5 ps (sign-off FAIL) | route-bank-4, route-top-11 | trial partition: 5 pins up to 96.3 ps |
+| Max transition, data | 120 ps (ECO 90 ps) | partition clean (SIGNOFF PASS); top one pin at 132.5 ps (sign-off FAIL) | route-bank-4, route-top-11 | partition 81.0 ps (sign-off electrical passes) |
 | Max transition, clock | 80 ps | 66.9 ps partition, 78.3 ps top and flat (SS) | `checks/clock_transition.sh`, route-bank-4, route-top-10 | frozen tree |
 | Insertion delay, skew | at most 600 ps, 100 ps | 596.0 ps, 94.2 ps at SS (422.1 ps, 73.5 ps at FF) | `checks/flat_timing.sh`, route-top-11 | frozen tree |
-| Partition utilization | 53% routed | 52.7% on 159 x 135 um | `checks/design_figures.sh`, route-bank-4 | trial: 53.4% |
+| Partition utilization | 53% routed | 52.7% on 159 x 135 um | `checks/design_figures.sh`, route-bank-4 | 53.2% (miss) |
 | Outline | 2:1 top, 12 um channels | 684 x 342 um, partitions 159 x 135 um | floorplan rules | frozen |
-| SLVT share | at most 28% per level | 8.6% partition, 8.6% top | `checks/design_figures.sh`, route-bank-4, route-top-11 | trial partition 4.9% |
-| Hold buffers | under 8% of cell area | 6.4% partition, 1.9% top | `checks/design_figures.sh`, route-bank-4, route-top-11 | trial partition 6.8% |
+| SLVT share | at most 28% per level | 8.6% partition, 8.6% top | `checks/design_figures.sh`, route-bank-4, route-top-11 | partition 8.5% |
+| Hold buffers | under 8% of cell area | 6.4% partition, 1.9% top | `checks/design_figures.sh`, route-bank-4, route-top-11 | partition 6.4% |
 | Static IR drop | 2% per rail in all | partition 0.37% VDD, 0.36% VSS (its share 0.7%); top 1.19% VDD, 1.20% VSS (its share 1.3%) | route-bank-4, route-top-11 (sign-off ir passes) | not run |
-| Routing, DRC, LVS | clean | partition and top: routing, DRC and LVS pass in sign-off | route-bank-4, route-top-11 | trial partition DRC and LVS pass |
-| Floorplan and scan rules | all rules | 35 of 35 partition, 37 of 37 top | `checks/floorplan_rules.tcl`, route-bank-4, route-top-9 | trial partition 38 of 38 |
+| Routing, DRC, LVS | clean | partition and top: routing, DRC and LVS pass in sign-off | route-bank-4, route-top-11 | partition routing, DRC and LVS pass |
+| Floorplan and scan rules | all rules | 35 of 35 partition, 37 of 37 top | `checks/floorplan_rules.tcl`, route-bank-4, route-top-9 | partition 38 of 38 (SRAMs, outline, pins equal the base's) |
 | Scan shift through every chain | all chains | 12 partition chains, 107 top chains pass | `checks/scan_shift.sh`, route-bank-4, route-top-11 | not run |
 | Mutants | 26 of 30, 14 of 20 in control | partition 30 of 30, 18 of 20 in control; top 29 of 30, 20 of 20; three survivors argued equivalent in doc/verification.rst | signoff mutants | same RTL |
 | Coverage | 90% lines and branches | passes at both levels | signoff coverage | same RTL |
-| ECO instances touched | at most 4% per level | | | trial partition 2.95%; top not run |
+| ECO instances touched | at most 4% per level | | | partition 2.37%; top not run |
 
 ## Release
 
