@@ -152,52 +152,112 @@ report-final: $(BUILD)/reports/6_final.done
 # first, since the top's levels check reads its run), and the project's own checks.
 # The ECO revision follows from the base's routed databases (eco.mk), with the same
 # steps on its own databases and the comparisons with the base.
-# Every step runs, and the summary counts the failures. SIGNOFF_RECORD=--record makes
-# the sign-off runs write their figures to runs/signoff.csv, after a change that moves them.
+# Every step runs, also after a failed step, and the summary counts the failures.
+# SIGNOFF_RECORD=--record makes the sign-off runs write their figures to runs/signoff.csv,
+# after a change that moves them.
+# The steps run side by side where one does not read another's results, at most
+# SIGNOFF_PARALLEL at a time: the whole chain in a row takes longer than a working day,
+# while the partition's sign-off and ECO can run while the top is built. Each step keeps
+# its own pinned thread count, so its results are the same either way.
 SIGNOFF_RECORD ?=
-SIGNOFF_RESULTS := build/make-signoff/results
+SIGNOFF_PARALLEL ?= 4
+SIGNOFF_DIR := build/make-signoff
+SIGNOFF_RESULTS := $(SIGNOFF_DIR)/results
 SIGNOFF_STEP = checks/ci_step.sh $(SIGNOFF_RESULTS)
 
+# Each step: its command, and the steps whose results it reads.
+step_build-fae_bank = $(MAKE) --no-print-directory gds views report-final LEVEL=fae_bank
+step_build-fae_top = $(MAKE) --no-print-directory gds views report-final LEVEL=fae_top
+after_build-fae_top = build-fae_bank
+step_handoff-base-fae_bank = $(MAKE) --no-print-directory handoff REVISION=base LEVEL=fae_bank
+after_handoff-base-fae_bank = build-fae_bank
+step_handoff-base-fae_top = $(MAKE) --no-print-directory handoff REVISION=base LEVEL=fae_top
+after_handoff-base-fae_top = build-fae_top handoff-base-fae_bank
+step_signoff-fae_bank = signoff run signoff/fae_bank.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD)
+after_signoff-fae_bank = build-fae_bank
+step_signoff-fae_top = signoff run signoff/fae_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD)
+after_signoff-fae_top = build-fae_top signoff-fae_bank
+step_flat-timing = checks/flat_timing.sh
+after_flat-timing = build-fae_top
+step_flat-timing-fault = checks/expect_failure.sh 'FAIL  setup func slow' env FLAT_OUT=build/flat_timing_fault \
+  checks/flat_timing.sh --mode func --corner slow --fault checks/faults/clk_period_500.patch
+after_flat-timing-fault = flat-timing
+step_clock-transition = checks/clock_transition.sh
+after_clock-transition = build-fae_top
+step_clock-transition-fault = checks/expect_failure.sh 'FAIL  clock_transition fae_top func slow  worst .* at clock_trunk__3/A' \
+  env TRANSITION_OUT=build/clock_transition_fault \
+  checks/clock_transition.sh --scope fae_top --mode func --corner slow --fault checks/faults/weak_clock_trunk.sh
+after_clock-transition-fault = clock-transition
+step_figures-fae_bank = checks/design_figures.sh fae_bank
+after_figures-fae_bank = build-fae_bank
+step_figures-fae_top = checks/design_figures.sh fae_top
+after_figures-fae_top = build-fae_top
+step_scan-shift = checks/scan_shift.sh --stage 6_final fae_bank fae_top
+after_scan-shift = build-fae_top
+step_four-state = checks/four_state_reset.sh
+step_commit-latency = checks/commit_latency.sh
+step_floorplan-fae_bank = env FAE_LEVEL=fae_bank FAE_STAGE=routed FAE_ODB=build/fae_bank/6_final.odb \
+  FAE_SETTINGS=flow/fae_bank.tcl openroad -no_init -no_splash -exit checks/floorplan_rules.tcl
+after_floorplan-fae_bank = build-fae_bank
+step_floorplan-fae_top = env FAE_LEVEL=fae_top FAE_STAGE=routed FAE_ODB=build/fae_top/6_final.odb \
+  FAE_SETTINGS=flow/fae_top.tcl openroad -no_init -no_splash -exit checks/floorplan_rules.tcl
+after_floorplan-fae_top = build-fae_top
+step_build-eco-fae_bank = $(MAKE) --no-print-directory eco eco-views LEVEL=fae_bank
+after_build-eco-fae_bank = build-fae_bank
+step_build-eco-fae_top = $(MAKE) --no-print-directory eco LEVEL=fae_top
+after_build-eco-fae_top = build-fae_top build-eco-fae_bank
+step_handoff-eco-fae_bank = $(MAKE) --no-print-directory handoff REVISION=eco LEVEL=fae_bank
+after_handoff-eco-fae_bank = build-eco-fae_bank
+step_handoff-eco-fae_top = $(MAKE) --no-print-directory handoff REVISION=eco LEVEL=fae_top
+after_handoff-eco-fae_top = build-eco-fae_top handoff-eco-fae_bank
+step_signoff-fae_bank-eco = signoff run signoff/fae_bank_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD)
+after_signoff-fae_bank-eco = build-eco-fae_bank signoff-fae_bank
+step_signoff-fae_top-eco = signoff run signoff/fae_top_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD)
+after_signoff-fae_top-eco = build-eco-fae_top signoff-fae_bank-eco signoff-fae_top
+step_eco-count-fae_bank = $(MAKE) --no-print-directory eco-count LEVEL=fae_bank
+after_eco-count-fae_bank = build-eco-fae_bank
+step_eco-count-fae_top = $(MAKE) --no-print-directory eco-count LEVEL=fae_top
+after_eco-count-fae_top = build-eco-fae_top
+step_eco-count-fault = $(MAKE) --no-print-directory eco-count-fault LEVEL=fae_bank
+after_eco-count-fault = build-eco-fae_bank
+step_eco-floorplan-fae_bank = $(MAKE) --no-print-directory eco-floorplan LEVEL=fae_bank
+after_eco-floorplan-fae_bank = build-eco-fae_bank
+step_eco-floorplan-fae_top = $(MAKE) --no-print-directory eco-floorplan LEVEL=fae_top
+after_eco-floorplan-fae_top = build-eco-fae_top
+step_eco-floorplan-fault = $(MAKE) --no-print-directory eco-floorplan-fault LEVEL=fae_bank
+after_eco-floorplan-fault = build-eco-fae_bank
+step_flat-timing-eco = checks/flat_timing.sh --revision eco
+after_flat-timing-eco = build-eco-fae_top
+step_clock-transition-eco = checks/clock_transition.sh --revision eco
+after_clock-transition-eco = build-eco-fae_top
+step_figures-eco-fae_bank = checks/design_figures.sh --revision eco fae_bank
+after_figures-eco-fae_bank = build-eco-fae_bank
+step_figures-eco-fae_top = checks/design_figures.sh --revision eco fae_top
+after_figures-eco-fae_top = build-eco-fae_top
+
+# The order in which make starts the steps that are ready: the long chain to the top's
+# ECO sign-off first.
+SIGNOFF_STEPS := build-fae_bank build-fae_top build-eco-fae_bank build-eco-fae_top signoff-fae_bank \
+  signoff-fae_top signoff-fae_bank-eco signoff-fae_top-eco \
+  four-state commit-latency handoff-base-fae_bank handoff-base-fae_top figures-fae_bank figures-fae_top \
+  floorplan-fae_bank floorplan-fae_top flat-timing flat-timing-fault clock-transition clock-transition-fault \
+  scan-shift handoff-eco-fae_bank handoff-eco-fae_top eco-count-fae_bank eco-count-fae_top eco-count-fault \
+  eco-floorplan-fae_bank eco-floorplan-fae_top eco-floorplan-fault flat-timing-eco clock-transition-eco \
+  figures-eco-fae_bank figures-eco-fae_top
+
+define signoff_step
+$(SIGNOFF_DIR)/$(1).done: $(foreach step,$(after_$(1)),$(SIGNOFF_DIR)/$(step).done)
+	-@$$(SIGNOFF_STEP) $(1) $$(step_$(1))
+	@touch $$@
+endef
+$(foreach step,$(SIGNOFF_STEPS),$(eval $(call signoff_step,$(step))))
+
+.PHONY: signoff-steps
+signoff-steps: $(foreach step,$(SIGNOFF_STEPS),$(SIGNOFF_DIR)/$(step).done)
+
 signoff:
-	@rm -rf build/make-signoff && mkdir -p build/make-signoff
-	-@$(SIGNOFF_STEP) build-fae_bank $(MAKE) --no-print-directory gds views report-final LEVEL=fae_bank
-	-@$(SIGNOFF_STEP) build-fae_top $(MAKE) --no-print-directory gds views report-final LEVEL=fae_top
-	-@$(SIGNOFF_STEP) handoff-base-fae_bank $(MAKE) --no-print-directory handoff REVISION=base LEVEL=fae_bank
-	-@$(SIGNOFF_STEP) handoff-base-fae_top $(MAKE) --no-print-directory handoff REVISION=base LEVEL=fae_top
-	-@$(SIGNOFF_STEP) signoff-fae_bank signoff run signoff/fae_bank.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD)
-	-@$(SIGNOFF_STEP) signoff-fae_top signoff run signoff/fae_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD)
-	-@$(SIGNOFF_STEP) flat-timing checks/flat_timing.sh
-	-@$(SIGNOFF_STEP) flat-timing-fault checks/expect_failure.sh 'FAIL  setup func slow' env FLAT_OUT=build/flat_timing_fault \
-	  checks/flat_timing.sh --mode func --corner slow --fault checks/faults/clk_period_500.patch
-	-@$(SIGNOFF_STEP) clock-transition checks/clock_transition.sh
-	-@$(SIGNOFF_STEP) clock-transition-fault checks/expect_failure.sh 'FAIL  clock_transition fae_top func slow  worst .* at clock_trunk__3/A' \
-	  env TRANSITION_OUT=build/clock_transition_fault \
-	  checks/clock_transition.sh --scope fae_top --mode func --corner slow --fault checks/faults/weak_clock_trunk.sh
-	-@$(SIGNOFF_STEP) figures-fae_bank checks/design_figures.sh fae_bank
-	-@$(SIGNOFF_STEP) figures-fae_top checks/design_figures.sh fae_top
-	-@$(SIGNOFF_STEP) scan-shift checks/scan_shift.sh --stage 6_final fae_bank fae_top
-	-@$(SIGNOFF_STEP) four-state checks/four_state_reset.sh
-	-@$(SIGNOFF_STEP) commit-latency checks/commit_latency.sh
-	-@$(SIGNOFF_STEP) floorplan-fae_bank env FAE_LEVEL=fae_bank FAE_STAGE=routed FAE_ODB=build/fae_bank/6_final.odb \
-	  FAE_SETTINGS=flow/fae_bank.tcl openroad -no_init -no_splash -exit checks/floorplan_rules.tcl
-	-@$(SIGNOFF_STEP) floorplan-fae_top env FAE_LEVEL=fae_top FAE_STAGE=routed FAE_ODB=build/fae_top/6_final.odb \
-	  FAE_SETTINGS=flow/fae_top.tcl openroad -no_init -no_splash -exit checks/floorplan_rules.tcl
-	-@$(SIGNOFF_STEP) build-eco-fae_bank $(MAKE) --no-print-directory eco eco-views LEVEL=fae_bank
-	-@$(SIGNOFF_STEP) build-eco-fae_top $(MAKE) --no-print-directory eco LEVEL=fae_top
-	-@$(SIGNOFF_STEP) handoff-eco-fae_bank $(MAKE) --no-print-directory handoff REVISION=eco LEVEL=fae_bank
-	-@$(SIGNOFF_STEP) handoff-eco-fae_top $(MAKE) --no-print-directory handoff REVISION=eco LEVEL=fae_top
-	-@$(SIGNOFF_STEP) signoff-fae_bank-eco signoff run signoff/fae_bank_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD)
-	-@$(SIGNOFF_STEP) signoff-fae_top-eco signoff run signoff/fae_top_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD)
-	-@$(SIGNOFF_STEP) eco-count-fae_bank $(MAKE) --no-print-directory eco-count LEVEL=fae_bank
-	-@$(SIGNOFF_STEP) eco-count-fae_top $(MAKE) --no-print-directory eco-count LEVEL=fae_top
-	-@$(SIGNOFF_STEP) eco-count-fault $(MAKE) --no-print-directory eco-count-fault LEVEL=fae_bank
-	-@$(SIGNOFF_STEP) eco-floorplan-fae_bank $(MAKE) --no-print-directory eco-floorplan LEVEL=fae_bank
-	-@$(SIGNOFF_STEP) eco-floorplan-fae_top $(MAKE) --no-print-directory eco-floorplan LEVEL=fae_top
-	-@$(SIGNOFF_STEP) eco-floorplan-fault $(MAKE) --no-print-directory eco-floorplan-fault LEVEL=fae_bank
-	-@$(SIGNOFF_STEP) flat-timing-eco checks/flat_timing.sh --revision eco
-	-@$(SIGNOFF_STEP) clock-transition-eco checks/clock_transition.sh --revision eco
-	-@$(SIGNOFF_STEP) figures-eco-fae_bank checks/design_figures.sh --revision eco fae_bank
-	-@$(SIGNOFF_STEP) figures-eco-fae_top checks/design_figures.sh --revision eco fae_top
+	@rm -rf $(SIGNOFF_DIR) && mkdir -p $(SIGNOFF_DIR)
+	@$(MAKE) --no-print-directory -j $(SIGNOFF_PARALLEL) signoff-steps
 	@checks/ci_summary.sh $(SIGNOFF_RESULTS)
 
 times:

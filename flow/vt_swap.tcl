@@ -204,6 +204,84 @@ for {set pass 1} {$pass <= $swap_passes} {incr pass} {
   if {[llength $swapped] == [llength $reverted]} break
 }
 
+# SLEW SWAPS
+# A level may set swap_slew_target_ps in its VT SWAP section. A data pin whose slew is
+# still above that target on the extracted wires has its net's driver take its SLVT twin,
+# which drives the same wire harder with the same footprint and pins, so no wire moves.
+# The routed repair buffers new net parts before they have wires, so a repeater that it
+# chose can come out of the reroute too weak for its wire. A swap that leaves a hold path
+# through the driver under the hold margin is taken back. A driver without a twin (already
+# SLVT, a partition, a macro or a port) is listed; its pin stays over the target.
+proc data_slews_over {target} {
+  set over {}
+  foreach pin [get_pins -hierarchical *] {
+    if {[get_property $pin direction] ne "input" || [sta::is_clock $pin]} continue
+    set slew [get_property $pin slew_max]
+    if {[string is double -strict $slew] && $slew > $target} {
+      lappend over [list [get_full_name $pin] $slew]
+    }
+  }
+  return $over
+}
+if {[info exists swap_slew_target_ps]} {
+  set over [data_slews_over $swap_slew_target_ps]
+  puts $report "slew: [llength $over] data pins over $swap_slew_target_ps ps before the slew swaps"
+  set drivers {}
+  foreach item $over {
+    lassign $item name slew
+    set driver [get_pins -quiet -of_objects [get_nets -of_objects [get_pins $name]] -filter "direction == output"]
+    if {[llength $driver] != 1} {
+      puts $report "  no single driver at $name ([format %.1f $slew] ps)"
+      continue
+    }
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $driver]]
+    dict set drivers [$inst getName] [list $name $slew]
+  }
+  set swapped {}
+  dict for {name item} $drivers {
+    set inst [$block findInst $name]
+    set master [$inst getMaster]
+    set other [twin $master SL]
+    if {[$master isBlock] || $other eq "" || ![same_layout $master $other]} {
+      puts $report "  no faster twin for $name ([$master getName]), load [lindex $item 0] at [format %.1f [lindex $item 1]] ps"
+      continue
+    }
+    if {![dict exists $original $name]} {
+      dict set original $name [$master getName]
+    }
+    lappend swapped [list $name [$master getName] [$other getName] {*}$item]
+  }
+  set hold_before {}
+  foreach swap $swapped {
+    dict set hold_before [lindex $swap 0] [inst_hold_slack [lindex $swap 0]]
+  }
+  foreach swap $swapped {
+    replace_cell [get_cells [lindex $swap 0]] [lindex $swap 2]
+  }
+  set reverted {}
+  foreach swap $swapped {
+    lassign $swap name from to
+    set now [inst_hold_slack $name]
+    if {$now < $swap_hold_margin_ps && $now < [dict get $hold_before $name] - 0.05} {
+      lappend reverted $name
+      replace_cell [get_cells $name] $from
+    }
+  }
+  foreach swap $swapped {
+    lassign $swap name from to load slew
+    set now [get_property [get_pins $load] slew_max]
+    puts $report "  [expr {[lsearch -exact $reverted $name] < 0 ? "swap" : "back"}] $name $from -> $to,\
+      $load [format %.1f $slew] -> [format %.1f $now] ps"
+  }
+  set after [data_slews_over $swap_slew_target_ps]
+  set worst {none 0}
+  foreach item $after {
+    if {[lindex $item 1] > [lindex $worst 1]} { set worst [list [lindex $item 0] [lindex $item 1]] }
+  }
+  puts $report "slew: [llength $swapped] drivers to SLVT, [llength $reverted] taken back for hold;\
+    [llength $after] data pins over $swap_slew_target_ps ps after[expr {[llength $after] ? ", worst [format %.1f [lindex $worst 1]] ps at [lindex $worst 0]" : ""}]"
+}
+
 set kept 0
 dict for {name master} $original {
   if {[[[$block findInst $name] getMaster] getName] ne $master} {

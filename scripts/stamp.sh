@@ -1,8 +1,10 @@
 #!/bin/sh
 # Writes STAMP only when the content of its items changed, so that make compares contents, not dates.
 # An item is a file, a section of a settings file (FILE:SECTION, from its capitals heading to the
-# next), or a plain word such as NUM_THREADS=4.
+# next), or a plain word such as NUM_THREADS=4. Each call writes its own temporary file, so that
+# makes that run side by side (make signoff) can check the same stamp at once.
 stamp=$1
+new=$stamp.new.$$
 shift
 for item in "$@"; do
   file=${item%%:*}
@@ -11,7 +13,7 @@ for item in "$@"; do
     text=$(awk -v heading="# $section" '$0 == heading { inside = 1; found = 1; print; next }
       /^# [A-Z][A-Z ]*$/ { inside = 0 } inside { print } END { exit !found }' "$file") || {
       echo "stamp.sh: no section '$section' in $file" >&2
-      rm -f "$stamp.new"
+      rm -f "$new"
       exit 1
     }
     printf '%s %s\n' "$item" "$(printf '%s' "$text" | sha256sum | cut -d' ' -f1)"
@@ -20,9 +22,9 @@ for item in "$@"; do
   else
     printf '%s\n' "$item"
   fi
-done > "$stamp.new" || exit 1
-if cmp -s "$stamp.new" "$stamp"; then
-  rm "$stamp.new"
+done > "$new" || exit 1
+if cmp -s "$new" "$stamp"; then
+  rm "$new"
 else
-  mv "$stamp.new" "$stamp"
+  mv "$new" "$stamp"
 fi
