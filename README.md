@@ -144,7 +144,10 @@ ASAP7 kit under `$FLOW_HOME/platforms/asap7`, and Debian's `rumur` for
   the partition first, and the project's own checks (flat timing with its
   planted fault, clock transition, design figures, scan shift, four-state
   reset, commit latency, floorplan and scan rules), then builds and signs off
-  the ECO revision of both levels with the same checks on it.
+  the ECO revision of both levels with the same checks on it. The steps run
+  side by side where none reads another's results, at most four at a time
+  (`SIGNOFF_PARALLEL`), each at its pinned thread count; the summary in
+  `build/make-signoff/results` lists every step with its verdict and time.
   It takes hours and runs outside CI. With `SIGNOFF_RECORD=--record` the
   sign-off runs write their figures to `runs/signoff.csv`, after a change that
   moves them.
