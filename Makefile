@@ -194,6 +194,11 @@ step_figures-fae_top = checks/design_figures.sh fae_top
 after_figures-fae_top = build-fae_top
 step_scan-shift = checks/scan_shift.sh --stage 6_final fae_bank fae_top
 after_scan-shift = build-fae_top
+step_model-inputs = checks/model_inputs.sh
+after_model-inputs = build-fae_bank
+step_model-inputs-fault = checks/expect_failure.sh 'FAIL  setup slow .*worst +20.000 ps at upd_valid\[0\] rise' \
+  checks/model_inputs.sh --corner slow --fault checks/faults/shift_setup_arc.sh
+after_model-inputs-fault = model-inputs
 step_four-state = checks/four_state_reset.sh
 step_commit-latency = checks/commit_latency.sh
 step_floorplan-fae_bank = env FAE_LEVEL=fae_bank FAE_STAGE=routed FAE_ODB=build/fae_bank/6_final.odb \
@@ -241,7 +246,7 @@ SIGNOFF_STEPS := build-fae_bank build-fae_top build-eco-fae_bank build-eco-fae_t
   signoff-fae_top signoff-fae_bank-eco signoff-fae_top-eco \
   four-state commit-latency handoff-base-fae_bank handoff-base-fae_top figures-fae_bank figures-fae_top \
   floorplan-fae_bank floorplan-fae_top flat-timing flat-timing-fault clock-transition clock-transition-fault \
-  scan-shift handoff-eco-fae_bank handoff-eco-fae_top eco-count-fae_bank eco-count-fae_top eco-count-fault \
+  scan-shift model-inputs model-inputs-fault handoff-eco-fae_bank handoff-eco-fae_top eco-count-fae_bank eco-count-fae_top eco-count-fault \
   eco-floorplan-fae_bank eco-floorplan-fae_top eco-floorplan-fault flat-timing-eco clock-transition-eco \
   figures-eco-fae_bank figures-eco-fae_top
 

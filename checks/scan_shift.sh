@@ -86,14 +86,15 @@ run_level() {
     || { echo "$defines"; exit 1; }
 
   # BUILD
-  timeout 300 verilator --binary --timing -j 4 --threads 1 -Wno-fatal -Wno-lint -Wno-style \
+  # The top's flat netlist took over 300 s to compile beside the other sign-off steps.
+  timeout 1200 verilator --binary --timing -j 4 --threads 1 -Wno-fatal -Wno-lint -Wno-style \
     --top-module scan_shift_tb -DLEVEL=$level "${top_defines[@]}" $defines \
     --Mdir "$work/obj" -o scan_shift -MAKEFLAGS "OPT_FAST=-O1 OPT_SLOW=-O1 OPT_GLOBAL=-O1" \
     "$work/cells.v" "$work/fakeram_256x128.v" "${sources[@]}" checks/scan_shift_tb.sv \
     > "$work/build.log" 2>&1
   local status=$?
   grep -m 10 '%Error' "$work/build.log"
-  [ $status -ne 124 ] || fail "$level build time-out after 300 s"
+  [ $status -ne 124 ] || fail "$level build time-out after 1200 s"
   [ $status -eq 0 ] || fail "$level build error, see $work/build.log"
   echo "built in $((SECONDS - start)) s"
 
