@@ -3,7 +3,10 @@
 # margin the lane paths into the input queue came out of the reroute up to 14 ps below
 # their repaired slack, so setup is repaired 20 ps beyond the constraint. The slew repair
 # takes no BUFx2 or BUFx3, which were too weak for the wires that they were given.
+# Drivers of pins above the slew repair's target (90 ps less its 10% margin) first take
+# their SLVT twins, which add no area.
 set eco_slew_margin_pct $slew_margin_pct
+set eco_swap_slew_ps 81
 set eco_setup_margin_ps 20
 set eco_hold_margin_ps 5
 set routed_repair_dont_use {*/BUFx2_ASAP7_75t_* */BUFx3_ASAP7_75t_*}

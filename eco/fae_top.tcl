@@ -27,5 +27,6 @@ close $channel
 # uncertainty, so it grows with the ECO's by 4 ps.
 dict set port_hold_margin uncertainty_ps [expr {[dict get $port_hold_margin uncertainty_ps] + 4}]
 set eco_slew_margin_pct $slew_margin_pct
+set eco_swap_slew_ps 81
 set eco_setup_margin_ps 5
 set eco_hold_margin_ps 5

@@ -176,6 +176,45 @@ global_route -start_incremental
 # routes stopped the slew repair (RSZ-0074, a new net's route reached 1 of its 7 pins).
 est::set_parasitics_src placement
 
+# SLVT DRIVERS
+# Before any buffer is added, the driver of each data pin above the slew repair's target
+# takes its SLVT twin where one may be used. The twin has the same footprint and pins,
+# so it costs no area, while a repeater would (route-bank-4's ECO added 679 repair
+# buffers and left the partition at 53.2% against 53%).
+if {[info exists eco_swap_slew_ps]} {
+  set db [ord::get_db]
+  set drivers {}
+  foreach pin [get_pins -hierarchical *] {
+    if {[get_property $pin direction] ne "input" || [sta::is_clock $pin]} continue
+    set slew [get_property $pin slew_max]
+    if {![string is double -strict $slew] || $slew <= $eco_swap_slew_ps} continue
+    set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+    if {[llength $driver] == 1} {
+      dict set drivers [get_full_name [get_cells -of_objects $driver]] 1
+    }
+  }
+  set swaps 0
+  foreach name [dict keys $drivers] {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL" || [$inst isDoNotTouch]} continue
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master isSequential]} continue
+    set twin_name [regsub {_(L|R)$} [$master getName] _SL]
+    if {$twin_name eq [$master getName]} continue
+    set barred 0
+    foreach pattern $dont_use {
+      if {[string match $pattern $twin_name]} { set barred 1 }
+    }
+    if {$barred} continue
+    set twin [$db findMaster $twin_name]
+    if {$twin eq "NULL" || [$twin getWidth] != [$master getWidth]} continue
+    replace_cell [get_cells $name] $twin_name
+    incr swaps
+  }
+  puts $summary "slew drivers: [dict size $drivers] drive pins over $eco_swap_slew_ps ps, $swaps took their SLVT twins:\
+    [timing_summary]"
+}
+
 if {[info exists routed_repair_dont_use]} { set_dont_use [get_lib_cells $routed_repair_dont_use] }
 repair_design -slew_margin $eco_slew_margin_pct
 if {[info exists routed_repair_dont_use]} { unset_dont_use [get_lib_cells $routed_repair_dont_use] }
