@@ -253,9 +253,15 @@ commit of the bench run that showed it.
      - The views constraints carry no uncertainty, which the Port budgets
        section now states. A flat-against-model comparison of every input is
        still to be added to the flat timing script.
-     - flat timing against the top's reading (route-top-9: +20.0 against
-       +20.9 ps)
-     - open
+     - ``checks/model_inputs.sh``, every partition pin of the model against
+       the flat routed partition
+     - passed for the inputs: the 732 setup and 732 hold arcs of the 366
+       inputs equal flat timing within 0.001 ps at SS and FF (route-bank-4
+       rebuilt at commit 74c7471). Open for the outputs: the clock-to-output
+       arcs carry the late arrival only, so hold from a partition output
+       reads up to 15.5 ps (SS, ``scan_out[3]``) and 7.1 ps (FF,
+       ``bex_valid``) optimistic on the model, and the late arcs up to
+       2.0 ps optimistic; flat timing holds the true figures
 
    * - R3-2
      - The SRAM clock lead of about 50 ps is a mean at SS without derates. At
@@ -264,8 +270,11 @@ commit of the bench run that showed it.
      - serious
      - Size the lead on the derated FF hold check, or budget the SRAM input
        hold buffers with margin for the ECO's 10 ps hold uncertainty.
-     - sign-off slack at FF, ECO hold figures
-     - open
+     - sign-off slack at FF, ECO hold figures, ``scripts/sram_inputs.tcl``
+     - passed: no hold buffer drives any of the 552 SRAM inputs, and the
+       worst hold slack at an SRAM input is 28.7 ps (route-bank-5) and
+       24.4 ps with the ECO's 10 ps uncertainty (eco-bank-1), on the
+       typical-only SRAM model
 
    * - R3-3
      - The top's share rests on 34 ps per 100 um on a clean step and a 6 ps
@@ -275,7 +284,8 @@ commit of the bench run that showed it.
      - Budget the latest register, and check the total as the maximum on
        flat timing.
      - insertion delay on flat timing (619.3 ps in route-top-9)
-     - open
+     - passed: the flat check takes the latest register, 586.2 ps at SS
+       (``u_bank7/bank_q[0]``, route-top-12)
 
    * - R3-4
      - The 160 um repeater step has no measured transition behind it.
@@ -283,7 +293,9 @@ commit of the bench run that showed it.
      - Measure each step's transition with the clock transition check; the
        time-sync trunk's 160 um step reads 100.6 ps at SS in route-top-9.
      - ``checks/clock_transition.sh``
-     - open
+     - passed: every clock pin of both levels and flat is at most 69.3 ps at
+       SS (route-bank-5, route-top-12), with the time-sync trunk stepped at
+       80 um
 
    * - R3-5
      - The port budgets give the whole period to path delay, with no room for
@@ -313,8 +325,11 @@ commit of the bench run that showed it.
      - serious
      - Report the routed arrival at all eight partition pins at SS with the derate,
        and each trunk step, against the 330 ps share.
-     - flat timing and the tree stage of the next top run
-     - open
+     - flat timing and the tree stage of the next top run,
+       ``scripts/clock_trunks.tcl``
+     - open: on route-top-12 the eight partition clock pins read 332.1 to
+       355.2 ps at SS with the derate, up to 25.2 ps over the share; the
+       latest register still reads 586.2 ps on flat timing
 
    * - R4-2
      - The partition's 210 ps and 214 ps are tree-stage means, while the limit
@@ -337,8 +352,8 @@ commit of the bench run that showed it.
        corner.
      - ``checks/flat_timing.sh`` clock balance at SS and FF
      - open: route-top-10 reads the spine 22.2 ps early at SS and 27.7 ps
-       early at FF on flat timing, so the offset overshoots; flat hold at FF
-       +4.6 ps with 6 ps uncertainty
+       early at FF on flat timing, route-top-12 12.7 ps and 18.1 ps, so the
+       offset overshoots; flat hold at FF +4.6 ps with 6 ps uncertainty
 
    * - R4-4
      - The balance is struck at SS only, and the spine, lanes and SRAM branches shift
@@ -347,7 +362,9 @@ commit of the bench run that showed it.
      - Report latency and skew at FF on flat timing, and hold at FF with the ECO's 10
        ps uncertainty on the paths between spine and partitions.
      - flat timing at FF in both modes, ECO flat timing
-     - open
+     - passed: at FF the latest register reads 412.0 ps and the skew 65.1 ps
+       (route-top-12), and with the ECO's 10 ps uncertainty flat hold at FF
+       is +2.7 ps in both modes (eco-top-1)
 
    * - R4-5
      - With an SRAM clock lead of -0.4 to 6 ps at FF the SRAM's 50 ps hold comes
@@ -357,8 +374,12 @@ commit of the bench run that showed it.
      - serious
      - Report the hold buffers at the SRAM inputs, their area share and the SS setup
        slack at each SRAM input after the routed repair and after the ECO.
-     - ``checks/design_figures.sh`` hold-buffer area, sign-off slack
-     - open
+     - ``checks/design_figures.sh`` hold-buffer area, sign-off slack,
+       ``scripts/sram_inputs.tcl``
+     - passed: no hold buffer drives an SRAM input in route-bank-5 or
+       eco-bank-1. The worst SS setup slack at an SRAM input is 56.5 ps
+       (56.7 ps after the ECO), the worst hold slack 28.7 ps (24.4 ps), on
+       the typical-only SRAM model
 
    * - R4-6
      - The 9% routed allowance for subtree transition rests on one net, and a miss
@@ -378,7 +399,8 @@ commit of the bench run that showed it.
      - Name the spare's items in ps and show the flat latency unchanged after the
        ECO.
      - ECO flat timing
-     - open
+     - open: the spare's items are not yet named. Flat latency is unchanged
+       by the ECO within 1 ps (586.2 ps before, 585.3 ps after, at SS)
 
    * - R4-8
      - The section does not say how the scan shift clock reaches the partitions or
@@ -387,7 +409,10 @@ commit of the bench run that showed it.
      - Judge shift mode hold at FF on flat timing with 6 ps and 10 ps uncertainty,
        and flush every chain.
      - flat timing in shift mode, ``checks/scan_shift.sh``
-     - open
+     - passed: flat shift hold at FF is +4.6 ps with 6 ps uncertainty
+       (route-top-12) and +2.7 ps with 10 ps (eco-top-1), and all 12
+       partition and 107 top chains shift (route-top-12, rerun at commit
+       609992c)
 
    * - R4-9
      - No figure shows that 80 um steps bring the time-sync trunk under 80 ps, and
@@ -395,9 +420,11 @@ commit of the bench run that showed it.
      - minor
      - Report every time-sync trunk pin at SS, TT and FF with the layers used.
      - ``checks/clock_transition.sh`` on the next top run
-     - open: every top and flat clock pin, the time-sync trunk's included,
-       is at most 78.3 ps at SS, 75.0 ps at TT and 74.7 ps at FF
-       (route-top-10); its layers and latency are not yet reported
+     - passed: every top and flat clock pin, the time-sync trunk's included,
+       is at most 69.3 ps at SS, 65.3 ps at TT and 64.6 ps at FF
+       (route-top-12). The trunk's six nets hold 331 of 396 um on M6 and M7
+       and 63 um on M4 and M5, and the time-sync registers clock at 249.3 to
+       252.8 ps at SS (``scripts/clock_trunks.tcl``)
 
    * - R4-10
      - The SLVT clock buffers have no count against the 28% limit and no leakage
@@ -406,5 +433,8 @@ commit of the bench run that showed it.
      - Report the SLVT share per level after the tree and after setup repair, and
        leakage.
      - ``checks/design_figures.sh`` SLVT share, sign-off power
-     - open: SLVT share 8.6% in route-bank-4 and route-top-11 against
-       28%; leakage not yet reported
+     - open for the share after the tree, which is not reported. The routed
+       SLVT share is 8.59% (route-bank-5) and 8.46% (route-top-12) against
+       28%. Sign-off's power check at TT gives 0.624 mW leakage for the
+       partition's cells (0.078 mW in SLVT) and 0.129 mW for the top's
+       (0.082 mW in SLVT)

@@ -5,10 +5,10 @@ The chip takes ``fae_top`` as one hard block of 684 x 342 um, placed twice,
 once per pair of 400G ports. It holds eight placements of the hardened
 partition ``fae_bank`` (159 x 135 um) and the spine logic between their two
 rows. Both revisions are delivered with the same outline, pins and clock tree.
-The base revision comes from runs route-bank-4 and route-top-11. The ECO
-revision is built on those databases by the scripts in ``eco/``; it has so far
-run only on earlier databases (route-bank-3), and its figures are not yet
-those of a delivered revision.
+The base revision comes from runs route-bank-5 and route-top-12, and the ECO
+revision from eco-bank-1 and eco-top-1, all four built by release-run-1
+(``make signoff`` from a fresh clone of commit 74c7471). The ECO revision is
+built on the base's routed databases by the scripts in ``eco/``.
 
 Views
 -----
@@ -58,6 +58,14 @@ Notes on the views:
   until then. No ECO views SDC exists today. The views SDC sets no
   uncertainty, and the models carry no transition limit, so the two
   revisions' limits do not enter the models.
+* ``checks/model_inputs.sh`` times the partition's models against its
+  routed netlist and SPEF, pin by pin. The setup and hold arcs of every input
+  equal flat timing within 0.001 ps at SS and FF. The clock-to-output arcs
+  carry the late arrival only, so a hold path that starts at a partition
+  output reads up to 15.5 ps (SS) and 7.1 ps (FF) optimistic on the model,
+  and a setup path up to 2.0 ps optimistic. Hold across the partition
+  outputs must therefore be judged on flat timing, which passes, or with
+  that much extra hold margin on the model.
 * The top's models read the partition's models from the hand-off folder of
   the same revision. Each model carries the clock latency inside it as
   minimum and maximum clock tree paths.
@@ -179,32 +187,43 @@ in the base revision (10 ps in the ECO revision).
 
 The neighbours on both streams balance their port registers to the mean
 arrival of ``clk`` at the block's registers, because every port budget counts
-from it. The figures below are from flat timing of route-top-10, whose clock
-tree route-top-11 keeps (route-top-11 reran only the routed repair):
+from it. The figures below are from flat timing of route-top-12 and of its
+ECO revision eco-top-1:
 
 .. list-table::
    :header-rows: 1
 
-   * - Figure (route-top-10, flat)
-     - SS
-     - FF
+   * - Figure (flat)
+     - SS, base
+     - FF, base
+     - SS, ECO
+     - FF, ECO
    * - Mean ``clk`` arrival at the top's own registers
-     - 527.1 ps
-     - 366.1 ps
+     - 524.1 ps
+     - 363.5 ps
+     - 522.6 ps
+     - 362.4 ps
    * - Mean ``clk`` arrival at the partitions' registers
-     - 549.3 ps
-     - 393.8 ps
+     - 536.8 ps
+     - 381.6 ps
+     - 535.9 ps
+     - 380.9 ps
    * - Latest ``clk`` register
-     - 596.5 ps
-     - 422.6 ps
+     - 586.2 ps
+     - 412.0 ps
+     - 585.3 ps
+     - 411.4 ps
    * - ``clk`` skew across the hierarchy
-     - 94.6 ps
-     - 74.0 ps
+     - 86.7 ps
+     - 65.1 ps
+     - 87.1 ps
+     - 65.3 ps
 
 The specification's insertion delay limit is 600 ps through the hierarchy,
-with 100 ps of skew. Both are met, with 3.5 ps and 5.4 ps to spare at SS. The
-ECO revision keeps the clock tree, so these figures hold for it too once its
-flat timing confirms them.
+with 100 ps of skew. Both are met in both revisions, with 13.8 ps and 13.3 ps
+to spare at SS in the base. The ECO revision keeps the clock tree, and its
+figures move by less than 1 ps, since the ECO's routing changed the wires of 9
+of the partition's 966 clock nets (their cells and pins stay).
 
 Port budgets
 ------------
@@ -320,11 +339,11 @@ Supply and IR drop
        of each rail every 9.6 um (VSS at x = 12.28 to 674.68 um, VDD 4.8 um
        east of each)
      - 1.3% (8.2 mV)
-     - 1.17% VDD, 1.18% VSS (route-top-8)
+     - 1.19% VDD, 1.20% VSS (route-top-12)
    * - ``fae_bank``
      - 25 VDD and 25 VSS straps on M6, joined by the top's M7 straps
      - 0.7% (4.4 mV)
-     - 0.37% (route-bank-2)
+     - 0.37% VDD, 0.36% VSS (route-bank-5)
 
 The specification's static IR drop limit of 2% (12.6 mV at 0.63 V) is
 shared between the levels, because their drops add. It counts from the
@@ -400,9 +419,8 @@ figures also rest on the 2.5 mW taken for each SRAM.
 What was built
 --------------
 
-The base revision's hand-off was built at both levels from copies of the
-route-bank-2 and route-top-8 databases. The partition's LEF was identical to
-the one that the top was built with. The ECO revision's hand-off has not been
-built, because its databases and constraints do not exist yet, and
-``make handoff REVISION=eco`` stops at the first missing source. Nothing here
-times the hand-off models against flat timing.
+release-run-1 built the hand-off of both revisions at both levels from its own
+databases, each level in 558 to 724 s. ``checks/model_inputs.sh`` times the
+partition's base models against its routed netlist (see the notes on the
+views). The top's models and the ECO revision's models have not been timed
+against flat timing.

@@ -964,6 +964,21 @@ Each SRAM is taken at 2.5 mW, about 4 mA at 0.63 V, so a partition's four
 SRAMs draw 10 mW and the 32 SRAMs of the top 80 mW. Cell power comes from the
 activity of the uniform workload run.
 
+Data transition
+---------------
+
+Data nets are repaired to the 120 ps limit (90 ps in the ECO revision) in
+three places. The global-route repair keeps a 30% margin at the top, because
+detailed routing took some nets from under the limit to up to 187 ps. The routed repair keeps
+20% and buffers with BUFx4 and larger, since it splits nets before their new
+parts have wires. The Vt swap stage then gives the driver of any data pin
+still above 110 ps at the top its SLVT twin, which needs no routing. A swap
+can't shorten a wire, so a repeater that is too weak for its wire in every
+Vt stays over the limit until a repair with routing replaces it
+(``place28320/A`` at 132.8 ps in route-top-12). The ECO's rounds repair and
+route again, and swap drivers to SLVT before they add repeaters, because a
+repeater costs area against the partition's 53% utilization.
+
 Hold buffers
 ------------
 

@@ -240,8 +240,9 @@ set swap_path_count 200
 # The routed repair's own repeaters can come out of the reroute too weak for their new
 # wires: route-top-11 left one data pin at 132.5 ps at SS against 120 ps, driven by a
 # BUFx4f repeater that it had placed before its wire existed. After the setup swaps, the
-# drivers of data pins above this target take their SLVT twins, 10 ps under the limit
-# for the difference between the flow's extraction and sign-off's.
+# drivers of data pins above this target take their SLVT twins. The target keeps 10 ps
+# under the limit, although the flow's extraction and sign-off's read the swapped pin
+# alike (132.75 and 132.8 ps in route-top-12).
 set swap_slew_target_ps 110
 
 # REPORTS

@@ -310,3 +310,62 @@ Area is cells and taps without SRAMs, in um2. Records are linked by name.
      - 0
      - 
      - top_route_6
+   * - route-bank-5
+     - fae_bank
+     - 74c7471
+     - GDS, SIGNOFF PASS (make signoff from a fresh clone)
+     - +6.5
+     - 0.0
+     - +4.6
+     - 0
+     - 0
+     - 5,281.1
+     - release_run_1
+
+   * - route-top-12
+     - fae_top
+     - 74c7471
+     - GDS, SIGNOFF FAIL (electrical open, one pin at 132.8 ps; stale pending row)
+     - +24.6
+     - 0.0
+     - +3.1
+     - 0
+     - 0
+     - 6,098.0
+     - release_run_1
+
+   * - eco-bank-1
+     - fae_bank
+     - 74c7471
+     - ECO on route-bank-5, SIGNOFF PASS, utilization 53.19%
+     - +18.0
+     - 0.0
+     - +5.1
+     - 0
+     - 0
+     - 5,376.5
+     - release_run_1
+
+   * - eco-top-1
+     - fae_top
+     - 74c7471
+     - ECO on route-top-12, SIGNOFF FAIL (one pin at 92.2 ps, one port hold path at -1.0 ps)
+     - +6.7
+     - 0.0
+     - -1.0
+     - 0
+     - 0
+     - 6,163.9
+     - release_run_1
+
+   * - eco-bank-2
+     - fae_bank
+     - 68bbb5b
+     - ECO trial on route-bank-5 with SLVT drivers first, utilization 53.05%
+     - +20.8
+     - 0.0
+     - +5.1
+     - 0
+     - 0
+     - 5,347.2
+     - release_run_1

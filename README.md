@@ -14,75 +14,97 @@ hardened partition `fae_bank`.
 <img src="runs/fae_top_route.png" width="500" alt="fae_top routed">
 
 *`fae_top` routed: eight `fae_bank` partitions in two rows around the 60 um
-spine (run route-top-11, flow of commit 6bfa56b, see the run table).*
+spine (run route-top-12 of release-run-1, commit 74c7471).*
 
 ## Status
 
-The design is **not signed off**, and release 1.0 is not declared. The
-design is signed off only when one `make signoff` from a clean checkout with
-an empty build folder passes every step for both revisions at both levels,
-and that run has not been made yet.
+The design is **not signed off**, and release 1.0 is not declared. The design
+is signed off only when one `make signoff` from a clean checkout with an empty
+build folder passes every step for both revisions at both levels.
 
-Base revision, closure runs of commit 6bfa56b (run record top_route_6):
+That run was made once, as release-run-1: a fresh clone of commit 74c7471 with
+an empty build folder, about 5 h (run record `runs/release_run_1.rst`). It
+built route-bank-5, route-top-12, eco-bank-1 and eco-top-1. Every figure
+below comes from that run unless its row names another.
 
-- Closed: route-bank-4 is SIGNOFF PASS (whole run). On route-top-11, the
-  top of route-bank-4, flat timing passes at SS and FF in both modes, with the
-  insertion delay at 596.0 ps (limit 600) and skew 94.2 ps (limit 100), and
-  the scan shift check passes every chain of both levels. The clock transition
-  check passes every clock pin of both levels and flat (worst 78.3 ps at SS,
-  route-bank-4 and route-top-10, whose clock tree route-top-11 keeps).
-- Open: the top's data transition. The routed repair works on wires that
-  its own reroute then changes. With a 10% slew margin one channel repeater
-  input came out at 121.4 ps (route-top-10). With 20% (route-top-11) the
-  repair split more nets, and one of its own BUFx4f wire repeaters
-  (`wire35037`), which had no parasitics on its new wire until the reroute,
-  drives 132.5 ps into `place28320/A`. route-top-11's whole sign-off run is
-  SIGNOFF FAIL on that pin (electrical) and on its record check, since its
-  figures are not yet in `runs/signoff.csv`; its 28 other checks pass,
-  setup +22.9 ps and hold +6.4 ps among them.
-- Open: the ECO revision. On route-bank-4 the partition ECO (three rounds,
-  `make eco eco-views LEVEL=fae_bank`, commit 5bf0bc4) ends with setup
-  +20.1 ps at SS, hold +9.9 ps (SS) and +5.0 ps (FF) with 10 ps uncertainty,
-  data transition 81.0 ps (limit 90) and clock 67.0 ps. It touched 899 of
-  37,888 instances (2.37%). Its sign-off run passes all 29 checks, frozen and
-  equivalence included, and fails only record, since `runs/signoff.csv` has
-  no row for it yet; its utilization is 53.2% against the 53% target. The
-  top ECO has not run on route-top-11.
+- Closed: the partition is SIGNOFF PASS in both revisions (route-bank-5 and
+  eco-bank-1). Flat timing passes at SS and FF in both modes for both
+  revisions, with the insertion delay at 586.2 ps and skew 86.7 ps at SS
+  (limits 600 ps and 100 ps), and the clock transition check passes every
+  clock pin of both levels and flat (69.3 ps at SS). Design figures, floorplan
+  and scan rules, the ECO instance count and the ECO floorplan comparison,
+  four-state reset, commit latency and the hand-off of both revisions pass.
+- Open: the top's data transition in the base revision. The routed repair
+  leaves one wire repeater (`wire35084`, BUFx4f) too weak for the wire that it
+  drives, and `place28320/A` reads 132.8 ps at SS against 120 ps. Three
+  attempts have missed: routed slew margins of 10% and 20% (route-top-10 and
+  route-top-11, 121.4 ps and 132.5 ps) and the SLVT twin of the driver
+  (route-top-12, 141.0 ps to 132.8 ps). A swap can't change the wire, so only
+  a larger driver or one more repeater with the net routed again closes it.
+  route-top-12's sign-off is SIGNOFF FAIL on this pin (open, on the pending
+  list) and on its record check, whose pending row had gone stale once the
+  run recorded its figures; the row is removed. Its 28 other checks pass,
+  setup +24.6 ps and hold +3.1 ps among them.
+- Open: the partition ECO's utilization, 53.19% against the 53% target
+  (eco-bank-1 adds 782 cells and 95.4 um2). A second attempt, which swaps
+  drivers to SLVT before it adds repeaters, reached 53.05% (trial
+  eco-bank-2, commit 68bbb5b).
+- Open: the top ECO (eco-top-1, two rounds, 465 instances touched) leaves
+  one data pin at 92.2 ps against 90 ps (`place22999/A`) and one hold path
+  from the port `exp_ready` to `end_sent` at -1.0 ps at FF with the 10 ps
+  uncertainty. Sign-off fails on both (electrical and slack); its other
+  checks pass, frozen and equivalence included. Flat timing of the ECO
+  revision passes (hold +2.7 ps at FF), because there the port budgets count
+  from the later mean arrival of the flat design. One attempt has been made.
+- Open: two own steps of release-run-1 failed on faults of the checks
+  themselves. The clock transition check's planted fault looked for the trunk
+  repeater in LVT only, and the top's scan shift build hit a 300 s time-out
+  beside the other steps. Both were fixed in commit 609992c and rerun on the
+  release run's databases: the planted fault now fails as it should (113.2 ps
+  at `clock_trunk__3/A`), and the scan shift passes all 12 partition and
+  107 top chains (the top's build took 316 s).
+- Open: `checks/model_inputs.sh` (added after the run) times the partition's
+  models against its routed netlist. The setup and hold arcs of all 366
+  inputs match within 0.001 ps, but the clock-to-output arcs carry the late
+  arrival only, so hold from a partition output reads up to 15.5 ps (SS) and
+  7.1 ps (FF) optimistic on the model. Flat timing, which passes, holds the
+  true figures.
 
 Open items are in `signoff/pending`. Figures in the table name their run.
 
-| Target | Specification | Base revision | Run | ECO revision |
+| Target | Specification | Base revision | Run | ECO revision (eco-bank-1, eco-top-1) |
 |---|---|---|---|---|
-| Uniform throughput | at least 0.8 records/cycle | 0.924 | signoff bench | same RTL |
-| Repeated-record throughput | 1.0 records/cycle | 1.000 | signoff bench | same RTL |
-| Commit latency | at most 13 cycles | 12 (four keys in one bank), 9 (one key) | `checks/commit_latency.sh` | same RTL |
-| Cells as placed | about 200,000 | 316,185: eight partitions of 34,939 (logic 23,323, clock tree 1,416, repair 5,561, hold 4,639) and the top 36,673 (logic 22,355, clock tree 1,824, repair 10,926, hold 1,568); the plan counted synthesized cells only, and repair and hold buffers add 44% in the partition | `checks/design_figures.sh`, route-bank-4, route-top-11 | not run |
-| Partition cells | about 23,000 | 25,167 synthesized with scan ports | signoff size | frozen |
-| Partition setup at SS, hold at FF | clean | SIGNOFF PASS (flow +6.5 ps, +4.6 ps) | route-bank-4 | +20.1 ps, +5.0 ps (sign-off slack passes), route-bank-4 ECO |
-| Top setup at SS, hold at FF | clean | +22.9 ps, +6.4 ps (sign-off slack passes) | route-top-11 | not run |
-| Flat timing, SS and FF, both modes | clean | setup +15.4 ps (SS), hold +4.6 ps (FF), shift clean | `checks/flat_timing.sh`, route-top-11 | not run |
-| Max transition, data | 120 ps (ECO 90 ps) | partition clean (SIGNOFF PASS); top one pin at 132.5 ps (sign-off FAIL) | route-bank-4, route-top-11 | partition 81.0 ps (sign-off electrical passes) |
-| Max transition, clock | 80 ps | 66.9 ps partition, 78.3 ps top and flat (SS) | `checks/clock_transition.sh`, route-bank-4, route-top-10 | frozen tree |
-| Insertion delay, skew | at most 600 ps, 100 ps | 596.0 ps, 94.2 ps at SS (422.1 ps, 73.5 ps at FF) | `checks/flat_timing.sh`, route-top-11 | frozen tree |
-| Partition utilization | 53% routed | 52.7% on 159 x 135 um | `checks/design_figures.sh`, route-bank-4 | 53.2% (miss) |
-| Outline | 2:1 top, 12 um channels | 684 x 342 um, partitions 159 x 135 um | floorplan rules | frozen |
-| SLVT share | at most 28% per level | 8.6% partition, 8.6% top | `checks/design_figures.sh`, route-bank-4, route-top-11 | partition 8.5% |
-| Hold buffers | under 8% of cell area | 6.4% partition, 1.9% top | `checks/design_figures.sh`, route-bank-4, route-top-11 | partition 6.4% |
-| Static IR drop | 2% per rail in all | partition 0.37% VDD, 0.36% VSS (its share 0.7%); top 1.19% VDD, 1.20% VSS (its share 1.3%) | route-bank-4, route-top-11 (sign-off ir passes) | not run |
-| Routing, DRC, LVS | clean | partition and top: routing, DRC and LVS pass in sign-off | route-bank-4, route-top-11 | partition routing, DRC and LVS pass |
-| Floorplan and scan rules | all rules | 35 of 35 partition, 37 of 37 top | `checks/floorplan_rules.tcl`, route-bank-4, route-top-9 | partition 38 of 38 (SRAMs, outline, pins equal the base's) |
-| Scan shift through every chain | all chains | 12 partition chains, 107 top chains pass | `checks/scan_shift.sh`, route-bank-4, route-top-11 | not run |
+| Uniform throughput | at least 0.8 records/cycle | 0.924 | signoff bench, route-bank-5 | same RTL |
+| Repeated-record throughput | 1.0 records/cycle | 1.000 | signoff bench, route-bank-5 | same RTL |
+| Commit latency | at most 13 cycles | 12 (four keys in one bank), 9 (one key) | `checks/commit_latency.sh`, release-run-1 | same RTL |
+| Cells as placed | about 200,000 | 316,294: eight partitions of 34,939 (logic 23,323, clock tree 1,416, repair 5,561, hold 4,639) and the top 36,782 (logic 22,355, clock tree 1,824, repair 10,946, hold 1,657). The plan counted synthesized cells only, and repair and hold buffers add 44% in the partition | `checks/design_figures.sh`, route-bank-5, route-top-12 | 323,001: partition 35,721, top 37,233 |
+| Partition cells | about 23,000 | 25,167 synthesized with scan ports | signoff size, route-bank-5 | frozen |
+| Partition setup at SS, hold at FF | clean | SIGNOFF PASS (+6.5 ps, +4.6 ps) | route-bank-5 | SIGNOFF PASS (+18.0 ps, +5.1 ps with 10 ps uncertainty) |
+| Top setup at SS, hold at FF | clean | +24.6 ps, +3.1 ps (sign-off slack passes) | route-top-12 | top setup +6.7 ps (flow); sign-off hold -1.0 ps at FF on one port path (`exp_ready` to `end_sent`) |
+| Flat timing, SS and FF, both modes | clean | setup +15.4 ps (SS), hold +4.6 ps (FF), shift clean | `checks/flat_timing.sh`, route-top-12 | setup +6.7 ps, hold +2.7 ps with 10 ps uncertainty, shift clean |
+| Max transition, data | 120 ps (ECO 90 ps) | partition clean (SIGNOFF PASS); top one pin at 132.8 ps (sign-off open) | route-bank-5, route-top-12 | partition 81.0 ps (SIGNOFF PASS); top one pin at 92.2 ps (sign-off FAIL) |
+| Max transition, clock | 80 ps | 66.9 ps partition, 69.3 ps top and flat (SS) | `checks/clock_transition.sh`, route-bank-5, route-top-12 | 67.0 ps partition, 68.9 ps top and flat |
+| Insertion delay, skew | at most 600 ps, 100 ps | 586.2 ps, 86.7 ps at SS (412.0 ps, 65.1 ps at FF) | `checks/flat_timing.sh`, route-top-12 | 585.3 ps, 87.1 ps at SS (411.4 ps, 65.3 ps at FF) |
+| Partition utilization | 53% routed | 52.73% on 159 x 135 um | `checks/design_figures.sh`, route-bank-5 | 53.19% (miss); 53.05% in trial eco-bank-2 |
+| Outline | 2:1 top, 12 um channels | 684 x 342 um, partitions 159 x 135 um | floorplan rules, release-run-1 | frozen, equal to the base's |
+| SLVT share | at most 28% per level | 8.59% partition, 8.46% top | `checks/design_figures.sh`, route-bank-5, route-top-12 | 8.46% partition, 8.48% top |
+| Hold buffers | under 8% of cell area | 6.40% partition, 1.98% top | `checks/design_figures.sh`, route-bank-5, route-top-12 | 6.43% partition, 1.96% top |
+| Static IR drop | 2% per rail in all | partition 0.37% VDD, 0.36% VSS (its share 0.7%); top 1.19% VDD, 1.20% VSS (its share 1.3%) | route-bank-5, route-top-12 (sign-off ir passes) | partition 0.37%, 0.36%; top 1.19% VDD, 1.20% VSS (sign-off ir passes) |
+| Routing, DRC, LVS | clean | partition and top: routing, DRC and LVS pass in sign-off | route-bank-5, route-top-12 | partition and top pass |
+| Floorplan and scan rules | all rules | 35 of 35 partition, 37 of 37 top | `checks/floorplan_rules.tcl`, route-bank-5, route-top-12 | 38 of 38 partition (SRAMs, outline, pins equal the base's), top passes |
+| Scan shift through every chain | all chains | 12 partition chains, 107 top chains pass (rerun at commit 609992c, since the run's own step timed out) | `checks/scan_shift.sh`, route-bank-5, route-top-12 | not run |
 | Mutants | 26 of 30, 14 of 20 in control | partition 30 of 30, 18 of 20 in control; top 29 of 30, 20 of 20; three survivors argued equivalent in doc/verification.rst | signoff mutants | same RTL |
-| Coverage | 90% lines and branches | passes at both levels | signoff coverage | same RTL |
-| ECO instances touched | at most 4% per level | | | partition 2.37%; top not run |
+| Coverage | 90% lines and branches | passes at both levels | signoff coverage, release-run-1 | same RTL |
+| ECO instances touched | at most 4% per level | | | 899 of 37,888 (2.37%) partition, 465 of 50,540 (0.92%) top |
 
 ## Release
 
-Release 1.0 is not declared. It needs one `make signoff` from a fresh clone
-with an empty build folder in which both levels of both revisions give
-SIGNOFF PASS, `signoff run --release` passes on each configuration and every
-own check passes. Open before that run: the top's data transition after the
-routed repair, and the ECO revision on the closed base.
+Release 1.0 is not declared. release-run-1 (commit 74c7471) is the first
+`make signoff` from a fresh clone with an empty build folder. It did not pass
+every step, so `signoff run --release` was not run on it. Open before a
+second run: the top's data transition in the base (three attempts missed),
+the partition ECO's utilization (two attempts), the top ECO's one data pin and one port hold path (one attempt each) and the
+partition models' clock-to-output arcs.
 
 ## RTL freeze
 
