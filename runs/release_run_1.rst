@@ -5,7 +5,8 @@ Release run 1: make signoff from a fresh clone
 74c7471 with an empty build folder, at the pinned thread counts (8 per level,
 4 for the ECO rounds), with at most four steps side by side. It built
 route-bank-5 and route-top-12 (base), eco-bank-1 and eco-top-1 (ECO) and ran
-every step of the target. Wall time was about 5 h.
+every step of the target, from 01:18 to 06:36 (5 h 18 min). Its summary line:
+``28 passed, 5 failed``.
 
 The run differs from the stage-by-stage runs before it in one flow change:
 the Vt swap stage now swaps the drivers of data pins still above a slew target
@@ -42,8 +43,9 @@ Steps
      -
    * - signoff-fae_top-eco
      - SIGNOFF FAIL
-     - 4,300 (about)
-     - electrical (one pin at 92.2 ps) and slack (one port hold path at -1.0 ps)
+     - 4,788
+     - electrical (one pin at 92.2 ps), slack (one port hold path at -1.0 ps)
+       and routing (12 M6 spacings to two clock spine nets)
    * - flat-timing, flat-timing-fault
      - PASS, PASS
      - 1,366, 343
@@ -206,7 +208,13 @@ second time, as the round's script provides. After two rounds one pin is left
 at 92.2 ps (``place22999/A``), and sign-off times one hold path from the input
 ``exp_ready`` to ``end_sent`` at -1.0 ps at FF. Flat timing passes that path,
 since its port budgets count from the mean arrival of the flat design, which
-the partition registers make later.
+the partition registers make later. Sign-off's routing check finds 12 M6
+spacing violations between two clock spine nets (``clock_spine_10_2_net``,
+``clock_spine_100_1_net``) and two data nets that the ECO routed again
+(``net35443``, ``net35615``), near x = 285 to 318 um, y = 153 to 163 um. The
+ECO's router reported no marker there. The spine nets carry a non-default
+rule, and sign-off holds them to the LEF's spacing; why the router left the
+data wires that close has not been found yet.
 
 ECO trials on route-bank-5
 --------------------------

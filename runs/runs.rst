@@ -349,12 +349,12 @@ Area is cells and taps without SRAMs, in um2. Records are linked by name.
    * - eco-top-1
      - fae_top
      - 74c7471
-     - ECO on route-top-12, SIGNOFF FAIL (one pin at 92.2 ps, one port hold path at -1.0 ps)
+     - ECO on route-top-12, SIGNOFF FAIL (one pin at 92.2 ps, one port hold path at -1.0 ps, 12 M6 spacings)
      - +6.7
      - 0.0
      - -1.0
      - 0
-     - 0
+     - 12
      - 6,163.9
      - release_run_1
 

@@ -52,8 +52,10 @@ below comes from that run unless its row names another.
 - Open: the top ECO (eco-top-1, two rounds, 465 instances touched) leaves
   one data pin at 92.2 ps against 90 ps (`place22999/A`) and one hold path
   from the port `exp_ready` to `end_sent` at -1.0 ps at FF with the 10 ps
-  uncertainty. Sign-off fails on both (electrical and slack); its other
-  checks pass, frozen and equivalence included. Flat timing of the ECO
+  uncertainty, and sign-off's routing check finds 12 M6 spacing violations
+  between two clock spine nets and two data nets that the ECO routed again.
+  Sign-off fails on these three (electrical, slack, routing); its 27 other
+  checks pass, frozen, equivalence, DRC and LVS included. Flat timing of the ECO
   revision passes (hold +2.7 ps at FF), because there the port budgets count
   from the later mean arrival of the flat design. One attempt has been made.
 - Open: two own steps of release-run-1 failed on faults of the checks
@@ -90,7 +92,7 @@ Open items are in `signoff/pending`. Figures in the table name their run.
 | SLVT share | at most 28% per level | 8.59% partition, 8.46% top | `checks/design_figures.sh`, route-bank-5, route-top-12 | 8.46% partition, 8.48% top |
 | Hold buffers | under 8% of cell area | 6.40% partition, 1.98% top | `checks/design_figures.sh`, route-bank-5, route-top-12 | 6.43% partition, 1.96% top |
 | Static IR drop | 2% per rail in all | partition 0.37% VDD, 0.36% VSS (its share 0.7%); top 1.19% VDD, 1.20% VSS (its share 1.3%) | route-bank-5, route-top-12 (sign-off ir passes) | partition 0.37%, 0.36%; top 1.19% VDD, 1.20% VSS (sign-off ir passes) |
-| Routing, DRC, LVS | clean | partition and top: routing, DRC and LVS pass in sign-off | route-bank-5, route-top-12 | partition and top pass |
+| Routing, DRC, LVS | clean | partition and top: routing, DRC and LVS pass in sign-off | route-bank-5, route-top-12 | partition passes; top DRC and LVS pass, routing fails (12 M6 spacings at the clock spine) |
 | Floorplan and scan rules | all rules | 35 of 35 partition, 37 of 37 top | `checks/floorplan_rules.tcl`, route-bank-5, route-top-12 | 38 of 38 partition (SRAMs, outline, pins equal the base's), top passes |
 | Scan shift through every chain | all chains | 12 partition chains, 107 top chains pass (rerun at commit 609992c, since the run's own step timed out) | `checks/scan_shift.sh`, route-bank-5, route-top-12 | not run |
 | Mutants | 26 of 30, 14 of 20 in control | partition 30 of 30, 18 of 20 in control; top 29 of 30, 20 of 20; three survivors argued equivalent in doc/verification.rst | signoff mutants | same RTL |
@@ -103,7 +105,7 @@ Release 1.0 is not declared. release-run-1 (commit 74c7471) is the first
 `make signoff` from a fresh clone with an empty build folder. It did not pass
 every step, so `signoff run --release` was not run on it. Open before a
 second run: the top's data transition in the base (three attempts missed),
-the partition ECO's utilization (two attempts), the top ECO's one data pin and one port hold path (one attempt each) and the
+the partition ECO's utilization (two attempts), the top ECO's one data pin, one port hold path and 12 routing spacings (one attempt each) and the
 partition models' clock-to-output arcs.
 
 ## RTL freeze
@@ -160,12 +162,17 @@ ASAP7 kit under `$FLOW_HOME/platforms/asap7`, and Debian's `rumur` for
   `build/eco/LEVEL/` (scripts in `eco/`, constraints `constraints/*.eco.*.sdc`);
   `make eco-count LEVEL=...` counts the instances touched against the base, and
   `make eco-floorplan LEVEL=...` compares SRAMs, outline and pins with it.
+- Reports: `scripts/sram_inputs.tcl` (hold buffers and slack at the
+  partition's SRAM inputs) and `scripts/clock_trunks.tcl` (layers of the
+  top's clock trunks, clock latency at SS and at each partition pin) run in
+  `openroad` on a routed database named by their environment variables.
 - Pictures: `make clock-image LEVEL=...` draws a level's routed clock tree to
   `build/LEVEL/reports/6_final.clock.png`.
 - Sign-off: `make signoff` rebuilds both levels, runs `signoff run` on each,
   the partition first, and the project's own checks (flat timing with its
   planted fault, clock transition, design figures, scan shift, four-state
-  reset, commit latency, floorplan and scan rules), then builds and signs off
+  reset, commit latency, floorplan and scan rules, and the partition models
+  against the routed partition with `checks/model_inputs.sh`), then builds and signs off
   the ECO revision of both levels with the same checks on it. The steps run
   side by side where none reads another's results, at most four at a time
   (`SIGNOFF_PARALLEL`), each at its pinned thread count; the summary in
