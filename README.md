@@ -82,7 +82,7 @@ Open items are in `signoff/pending`. Figures in the table name their run.
 | Cells as placed | about 200,000 | 316,294: eight partitions of 34,939 (logic 23,323, clock tree 1,416, repair 5,561, hold 4,639) and the top 36,782 (logic 22,355, clock tree 1,824, repair 10,946, hold 1,657). The plan counted synthesized cells only, and repair and hold buffers add 44% in the partition | `checks/design_figures.sh`, route-bank-5, route-top-12 | 323,001: partition 35,721, top 37,233 |
 | Partition cells | about 23,000 | 25,167 synthesized with scan ports | signoff size, route-bank-5 | frozen |
 | Partition setup at SS, hold at FF | clean | SIGNOFF PASS (+6.5 ps, +4.6 ps) | route-bank-5 | SIGNOFF PASS (+18.0 ps, +5.1 ps with 10 ps uncertainty) |
-| Top setup at SS, hold at FF | clean | +24.6 ps, +3.1 ps (sign-off slack passes) | route-top-12 | top setup +6.7 ps (flow); sign-off hold -1.0 ps at FF on one port path (`exp_ready` to `end_sent`) |
+| Top setup at SS, hold at FF | clean | +24.6 ps, +3.1 ps (sign-off slack passes) | route-top-12 | sign-off setup +6.7 ps, hold -1.0 ps at FF on one port path (`exp_ready` to `end_sent`), eco-top-1 |
 | Flat timing, SS and FF, both modes | clean | setup +15.4 ps (SS), hold +4.6 ps (FF), shift clean | `checks/flat_timing.sh`, route-top-12 | setup +6.7 ps, hold +2.7 ps with 10 ps uncertainty, shift clean |
 | Max transition, data | 120 ps (ECO 90 ps) | partition clean (SIGNOFF PASS); top one pin at 132.8 ps (sign-off open) | route-bank-5, route-top-12 | partition 81.0 ps (SIGNOFF PASS); top one pin at 92.2 ps (sign-off FAIL) |
 | Max transition, clock | 80 ps | 66.9 ps partition, 69.3 ps top and flat (SS) | `checks/clock_transition.sh`, route-bank-5, route-top-12 | 67.0 ps partition, 68.9 ps top and flat |
