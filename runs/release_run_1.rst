@@ -251,7 +251,13 @@ folder), 167 of the 344 drivers could swap, and slew violations fell from
      - 8.46%
      - 8.99%
 
-The utilization is still 0.05% over, a second miss.
+The utilization is still 0.05% over, a second miss. eco-bank-2 ended at
+81.0 ps worst, the slew repair's own target, so the reroute moved no pin over
+it. Trial eco-bank-3 (commit f772da8) therefore buffers only above 85.5 ps
+(5% margin) and keeps the SLVT swaps at 81 ps. It added 322 cells and resized
+233 (1.46% touched), and ended at 52.92% utilization, setup +19.7 ps at SS,
+hold +5.0 ps at FF, data transition 85.5 ps, on the flow's reports. Not run on
+it: sign-off, its views and the top ECO on them.
 
 Not run here: ``signoff run --release`` on any configuration, since the run
 has failed steps.

@@ -369,3 +369,15 @@ Area is cells and taps without SRAMs, in um2. Records are linked by name.
      - 0
      - 5,347.2
      - release_run_1
+
+   * - eco-bank-3
+     - fae_bank
+     - f772da8
+     - ECO trial on route-bank-5, 5% slew margin, utilization 52.92% (flow reports, not signed off)
+     - +19.7
+     - 0.0
+     - +5.0
+     - 0
+     - 0
+     - 5,319.7
+     - release_run_1

@@ -48,7 +48,11 @@ below comes from that run unless its row names another.
 - Open: the partition ECO's utilization, 53.19% against the 53% target
   (eco-bank-1 adds 782 cells and 95.4 um2). A second attempt, which swaps
   drivers to SLVT before it adds repeaters, reached 53.05% (trial
-  eco-bank-2, commit 68bbb5b).
+  eco-bank-2, commit 68bbb5b). A third, which also buffers only above
+  85.5 ps (5% slew margin), reached 52.92% with setup +19.7 ps, hold
+  +5.0 ps at FF, data transition 85.5 ps and 1.46% of the instances touched
+  on the flow's reports (trial eco-bank-3, commit f772da8). It has not been
+  signed off, and the top ECO has not been rerun on its views.
 - Open: the top ECO (eco-top-1, two rounds, 465 instances touched) leaves
   one data pin at 92.2 ps against 90 ps (`place22999/A`) and one hold path
   from the port `exp_ready` to `end_sent` at -1.0 ps at FF with the 10 ps
@@ -87,7 +91,7 @@ Open items are in `signoff/pending`. Figures in the table name their run.
 | Max transition, data | 120 ps (ECO 90 ps) | partition clean (SIGNOFF PASS); top one pin at 132.8 ps (sign-off open) | route-bank-5, route-top-12 | partition 81.0 ps (SIGNOFF PASS); top one pin at 92.2 ps (sign-off FAIL) |
 | Max transition, clock | 80 ps | 66.9 ps partition, 69.3 ps top and flat (SS) | `checks/clock_transition.sh`, route-bank-5, route-top-12 | 67.0 ps partition, 68.9 ps top and flat |
 | Insertion delay, skew | at most 600 ps, 100 ps | 586.2 ps, 86.7 ps at SS (412.0 ps, 65.1 ps at FF) | `checks/flat_timing.sh`, route-top-12 | 585.3 ps, 87.1 ps at SS (411.4 ps, 65.3 ps at FF) |
-| Partition utilization | 53% routed | 52.73% on 159 x 135 um | `checks/design_figures.sh`, route-bank-5 | 53.19% (miss); 53.05% in trial eco-bank-2 |
+| Partition utilization | 53% routed | 52.73% on 159 x 135 um | `checks/design_figures.sh`, route-bank-5 | 53.19% (miss); trials 53.05% (eco-bank-2), 52.92% (eco-bank-3, not signed off) |
 | Outline | 2:1 top, 12 um channels | 684 x 342 um, partitions 159 x 135 um | floorplan rules, release-run-1 | frozen, equal to the base's |
 | SLVT share | at most 28% per level | 8.59% partition, 8.46% top | `checks/design_figures.sh`, route-bank-5, route-top-12 | 8.46% partition, 8.48% top |
 | Hold buffers | under 8% of cell area | 6.40% partition, 1.98% top | `checks/design_figures.sh`, route-bank-5, route-top-12 | 6.43% partition, 1.96% top |
@@ -105,7 +109,7 @@ Release 1.0 is not declared. release-run-1 (commit 74c7471) is the first
 `make signoff` from a fresh clone with an empty build folder. It did not pass
 every step, so `signoff run --release` was not run on it. Open before a
 second run: the top's data transition in the base (three attempts missed),
-the partition ECO's utilization (two attempts), the top ECO's one data pin, one port hold path and 12 routing spacings (one attempt each) and the
+the partition ECO's utilization (closed on the flow's reports by trial eco-bank-3, not yet signed off), the top ECO's one data pin, one port hold path and 12 routing spacings (one attempt each) and the
 partition models' clock-to-output arcs.
 
 ## RTL freeze
