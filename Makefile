@@ -23,7 +23,7 @@ OPENROAD := openroad -no_init -no_splash -exit
 STAMP := scripts/stamp.sh
 RUN := scripts/run_stage.sh
 
-.PHONY: all synth views partition-views floorplan pdn global_place resize place cts_tree cts grt route route_repair vt_swap final gds report report-cts report-final handoff signoff times clean model FORCE
+.PHONY: all synth views partition-views floorplan pdn global_place resize place cts_tree cts grt route route_repair vt_swap close final gds report report-cts report-final handoff signoff times clean model FORCE
 .DELETE_ON_ERROR:
 
 all: fae_bank-report fae_top-synth
@@ -114,7 +114,26 @@ $(eval $(call openroad_stage,route_repair,route_repair,5_3_repair,5_2_route.odb,
 # The last setup misses are closed by Vt swaps on the routed database, an ECO that
 # moves no wire (flow/vt_swap.tcl).
 $(eval $(call openroad_stage,vt_swap,vt_swap,5_4_vt_swap,5_3_repair.odb,$(SETTINGS):VT\ SWAP $(SDC) flow/extraction.tcl flow/extract_spef.tcl))
-$(eval $(call openroad_stage,final,final,6_final,5_4_vt_swap.odb,flow/extraction.tcl))
+# The last slew misses are closed by resizing their drivers or adding a repeater
+# (flow/close.tcl), and only the changed cells' nets are routed again
+# (flow/route_incremental.tcl). A route that stops on a pin without an access point
+# exits with status 3 after it has unrouted that pin's net, and runs again in a new session.
+CLOSE_ROUTE_ATTEMPTS := 4
+$(BUILD)/5_5_close.stamp: $(BUILD)/5_4_vt_swap.stamp FORCE
+	@$(STAMP) $@ $< flow/close.tcl flow/route_incremental.tcl flow/asap7.tcl flow/extraction.tcl \
+	  $(SETTINGS):CLOSING $(SETTINGS):ROUTING $(SETTINGS):CLOCK\ TREE $(SDC) NUM_THREADS=$(NUM_THREADS)
+
+$(BUILD)/5_5_close.odb: $(BUILD)/5_5_close.stamp $(BUILD)/5_4_vt_swap.odb
+	$(RUN) $(BUILD)/logs/5_5_close.log $(OPENROAD) flow/close.tcl
+	for attempt in $$(seq $(CLOSE_ROUTE_ATTEMPTS)); do \
+	  ROUTE_START=$(BUILD)/5_5_close_start ROUTE_RESULT=$(BUILD)/5_5_close ROUTE_DRC=$(BUILD)/reports/5_5_close_drc.rpt \
+	    $(RUN) $(BUILD)/logs/5_5_close_route_$$attempt.log $(OPENROAD) flow/route_incremental.tcl; status=$$?; \
+	  [ $$status -eq 3 ] || exit $$status; \
+	done; \
+	echo "detailed route still stopped after $(CLOSE_ROUTE_ATTEMPTS) attempts" >&2; exit 1
+
+close: $(BUILD)/5_5_close.odb
+$(eval $(call openroad_stage,final,final,6_final,5_5_close.odb,flow/extraction.tcl))
 
 # STREAM
 # The kit's merge script streams the DEF with the cells' layouts. The SRAM model has

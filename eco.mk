@@ -42,12 +42,13 @@ $(ECO_BUILD)/eco_$(1)_repair.odb: $(ECO_BUILD)/eco_$(1)_repair.stamp $(3)
 	ECO_ROUND=$(1) $(ECO_ENV) $(RUN) $(ECO_BUILD)/logs/eco_$(1)_repair.log $(OPENROAD) eco/repair.tcl
 
 $(ECO_BUILD)/eco_$(1)_route.stamp: $(ECO_BUILD)/eco_$(1)_repair.stamp FORCE
-	@$(STAMP) $$@ $$< eco/route.tcl flow/asap7.tcl $(ECO_SETTINGS) NUM_THREADS=$(ECO_THREADS)
+	@$(STAMP) $$@ $$< flow/route_incremental.tcl flow/asap7.tcl $(ECO_SETTINGS) NUM_THREADS=$(ECO_THREADS)
 
 $(ECO_BUILD)/eco_$(1)_route.odb: $(ECO_BUILD)/eco_$(1)_route.stamp $(ECO_BUILD)/eco_$(1)_repair.odb
 	cp $(ECO_BUILD)/eco_$(1)_repair.odb $(ECO_BUILD)/eco_$(1)_start.odb
 	for attempt in $$$$(seq $(ECO_ROUTE_ATTEMPTS)); do \
-	  ECO_ROUND=$(1) $(ECO_ENV) $(RUN) $(ECO_BUILD)/logs/eco_$(1)_route_$$$$attempt.log $(OPENROAD) eco/route.tcl; status=$$$$?; \
+	  ROUTE_START=$(ECO_BUILD)/eco_$(1)_start ROUTE_RESULT=$(ECO_BUILD)/eco_$(1)_route ROUTE_DRC=$(ECO_BUILD)/reports/eco_$(1)_route_drc.rpt \
+	    $(ECO_ENV) $(RUN) $(ECO_BUILD)/logs/eco_$(1)_route_$$$$attempt.log $(OPENROAD) flow/route_incremental.tcl; status=$$$$?; \
 	  [ $$$$status -eq 3 ] || exit $$$$status; \
 	done; \
 	echo "detailed route still stopped after $(ECO_ROUTE_ATTEMPTS) attempts" >&2; exit 1
@@ -62,11 +63,28 @@ $(foreach round,$(wordlist 2,$(words $(ECO_ROUNDS)),$(ECO_ROUNDS)),$(eval $(call
 $(ECO_BUILD)/eco_%_route.spef: $(ECO_BUILD)/eco_%_route.odb
 	EXTRACT_ODB=$< EXTRACT_SPEF=$@ $(RUN) $(ECO_BUILD)/logs/eco_$*_extract.log $(OPENROAD) flow/extract_spef.tcl
 
+# CLOSING
+# The last slew misses on the last round's extracted wires are closed by resizing their
+# drivers or adding a repeater (flow/close.tcl), with only those nets routed again
+# (flow/route_incremental.tcl), as in the base's closing stage.
+$(ECO_BUILD)/eco_close.stamp: $(ECO_BUILD)/eco_$(ECO_LAST)_route.stamp FORCE
+	@$(STAMP) $@ $< flow/close.tcl flow/route_incremental.tcl flow/asap7.tcl flow/extraction.tcl \
+	  $(ECO_SETTINGS) $(ECO_SDC) $(ECO_PARTITION) NUM_THREADS=$(ECO_THREADS)
+
+$(ECO_BUILD)/eco_close.odb: $(ECO_BUILD)/eco_close.stamp $(ECO_BUILD)/eco_$(ECO_LAST)_route.odb $(ECO_BUILD)/eco_$(ECO_LAST)_route.spef
+	ECO_ROUND=$(ECO_LAST) $(ECO_ENV) $(RUN) $(ECO_BUILD)/logs/eco_close.log $(OPENROAD) flow/close.tcl
+	for attempt in $$(seq $(ECO_ROUTE_ATTEMPTS)); do \
+	  ROUTE_START=$(ECO_BUILD)/eco_close_start ROUTE_RESULT=$(ECO_BUILD)/eco_close ROUTE_DRC=$(ECO_BUILD)/reports/eco_close_drc.rpt \
+	    $(ECO_ENV) $(RUN) $(ECO_BUILD)/logs/eco_close_route_$$attempt.log $(OPENROAD) flow/route_incremental.tcl; status=$$?; \
+	  [ $$status -eq 3 ] || exit $$status; \
+	done; \
+	echo "detailed route still stopped after $(ECO_ROUTE_ATTEMPTS) attempts" >&2; exit 1
+
 # FILL AND OUTPUTS
-$(ECO_BUILD)/6_final.stamp: $(ECO_BUILD)/eco_$(ECO_LAST)_route.stamp FORCE
+$(ECO_BUILD)/6_final.stamp: $(ECO_BUILD)/eco_close.stamp FORCE
 	@$(STAMP) $@ $< eco/final.tcl flow/asap7.tcl flow/extraction.tcl $(ECO_SETTINGS) NUM_THREADS=$(ECO_THREADS)
 
-$(ECO_BUILD)/6_final.odb: $(ECO_BUILD)/6_final.stamp $(ECO_BUILD)/eco_$(ECO_LAST)_route.odb
+$(ECO_BUILD)/6_final.odb: $(ECO_BUILD)/6_final.stamp $(ECO_BUILD)/eco_close.odb
 	ECO_ROUND=$(ECO_LAST) $(ECO_ENV) $(RUN) $(ECO_BUILD)/logs/6_final.log $(OPENROAD) eco/final.tcl
 
 $(ECO_BUILD)/6_final.gds: $(ECO_BUILD)/6_final.odb $(ECO_PARTITION_GDS)

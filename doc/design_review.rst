@@ -433,8 +433,10 @@ commit of the bench run that showed it.
      - Report the SLVT share per level after the tree and after setup repair, and
        leakage.
      - ``checks/design_figures.sh`` SLVT share, sign-off power
-     - open for the share after the tree, which is not reported. The routed
-       SLVT share is 8.59% (route-bank-5) and 8.46% (route-top-12) against
-       28%. Sign-off's power check at TT gives 0.624 mW leakage for the
-       partition's cells (0.078 mW in SLVT) and 0.129 mW for the top's
-       (0.082 mW in SLVT)
+     - passed: after the tree and after its timing repair the SLVT share is
+       7.83% and 7.77% in the partition (route-bank-5) and 8.59% and 8.32%
+       in the top (route-top-12), from ``checks/design_figures.sh
+       --placement`` on the two tree checkpoints; the routed share is 8.59%
+       (route-bank-5) and 8.46% (route-top-12) against 28%. Sign-off's
+       power check at TT gives 0.624 mW leakage for the partition's cells
+       (0.078 mW in SLVT) and 0.129 mW for the top's (0.082 mW in SLVT)

@@ -26,7 +26,22 @@ close $channel
 # The wider hold margin at the record port registers stays 16 ps above the hold
 # uncertainty, so it grows with the ECO's by 4 ps.
 dict set port_hold_margin uncertainty_ps [expr {[dict get $port_hold_margin uncertainty_ps] + 4}]
+# The export handshake input gets a wider hold margin in the ECO. Sign-off's port budgets
+# count from a reference register that it picks with one corner loaded, while this
+# session, with both, can pick another: in eco-top-1 the flow's shift-mode report timed
+# exp_ready to end_sent from item_seed[12] (309.2 ps at FF) and sign-off from
+# u_merge0.u_north_buffer.entry[62] (316.0 ps), so sign-off read -1.0 ps where the
+# repair had seen its margin. The 10 ps uncertainty grows by that 6.8 ps and 3.2 ps more
+# at the registers that exp_ready reaches; their setup stays with the repair's own check.
+set eco_port_hold_margins {{ports exp_ready uncertainty_ps 20}}
 set eco_slew_margin_pct $slew_margin_pct
 set eco_swap_slew_ps 81
 set eco_setup_margin_ps 5
 set eco_hold_margin_ps 5
+# CLOSING
+# After the last round, drivers of data pins above this target on its extracted wires
+# are resized, or given a repeater, and their nets routed again (flow/close.tcl). The
+# repair's buffering plans on estimated wires and left place22999/A at 92.2 ps behind a
+# BUFx24 through both rounds of eco-top-1. The target keeps the partition ECO's 5% slew
+# margin under the 90 ps limit.
+set eco_close_slew_target_ps 85.5

@@ -6,7 +6,7 @@ source flow/extraction.tcl
 set build $::env(BUILD)
 
 read_libraries slow
-read_db $build/eco_$::env(ECO_ROUND)_route.odb
+read_db $build/eco_close.odb
 set_thread_count $::env(NUM_THREADS)
 
 # FILL

@@ -41,15 +41,24 @@ foreach corner {slow fast} {
   read_spef -corner $corner $start.spef
 }
 
+# The base's wider hold margin at its port registers, and any that the level's ECO
+# settings add for other ports (eco_port_hold_margins, a list of the same dicts)
+set hold_margins {}
 if {[info exists port_hold_margin]} {
+  lappend hold_margins $port_hold_margin
+}
+if {[info exists eco_port_hold_margins]} {
+  lappend hold_margins {*}$eco_port_hold_margins
+}
+foreach margin $hold_margins {
   set port_registers {}
-  foreach path [find_timing_paths -from [get_ports [dict get $port_hold_margin ports]] -path_delay min \
+  foreach path [find_timing_paths -from [get_ports [dict get $margin ports]] -path_delay min \
       -group_path_count 100000 -endpoint_path_count 1 -unique_paths_to_endpoint] {
     lappend port_registers [get_cells -of_objects [$path pin]]
   }
   set port_clock_pins [get_pins -of_objects $port_registers -filter "is_register_clock"]
-  set_clock_uncertainty -hold [dict get $port_hold_margin uncertainty_ps] $port_clock_pins
-  puts "hold uncertainty [dict get $port_hold_margin uncertainty_ps] ps at [llength $port_clock_pins] port registers"
+  set_clock_uncertainty -hold [dict get $margin uncertainty_ps] $port_clock_pins
+  puts "hold uncertainty [dict get $margin uncertainty_ps] ps at [llength $port_clock_pins] registers of [dict get $margin ports]"
 }
 
 # The worst slack at a corner over all path groups, in ps

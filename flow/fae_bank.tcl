@@ -129,6 +129,11 @@ set swap_hold_margin_ps 5
 set swap_passes 4
 set swap_path_count 200
 
+# CLOSING
+# The partition sets no close_slew_target_ps: it met its data transition limit on the
+# extracted wires after the Vt swaps, so the closing stage (flow/close.tcl) passes its
+# database through and only reports its worst data slew.
+
 # REPORTS
 set bank_loop_start {u_lookup.x_hit_*}
 set slvt_share_limit 0.28

@@ -245,5 +245,16 @@ set swap_path_count 200
 # alike (132.75 and 132.8 ps in route-top-12).
 set swap_slew_target_ps 110
 
+# CLOSING
+# Drivers of data pins still above this target after the Vt swaps are resized on the
+# routed database (flow/close.tcl), and their nets routed again. The SLVT twin of the
+# BUFx4f wire35084 left place28320/A at 132.8 ps against 120 ps (route-top-12); a probe on
+# its extracted wire read 118.9 ps behind a BUFx6f, 109.4 behind a BUFx10 and 106.7
+# behind a BUFx12f. The target keeps 10 ps under the limit, as the slew swaps do.
+set close_slew_target_ps 110
+# Where no larger driver suffices, a repeater of this cell, in the driver's Vt, takes the
+# far loads at the midpoint.
+set close_repeater_cell BUFx12f_ASAP7_75t_SL
+
 # REPORTS
 set slvt_share_limit 0.28

@@ -6,7 +6,7 @@ set build $::env(BUILD)
 set reports $build/reports
 
 read_libraries slow
-read_db $build/5_4_vt_swap.odb
+read_db $build/5_5_close.odb
 set_thread_count $::env(NUM_THREADS)
 
 # FILL
