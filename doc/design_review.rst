@@ -399,8 +399,11 @@ commit of the bench run that showed it.
      - Name the spare's items in ps and show the flat latency unchanged after the
        ECO.
      - ECO flat timing
-     - open: the spare's items are not yet named. Flat latency is unchanged
-       by the ECO within 1 ps (586.2 ps before, 585.3 ps after, at SS)
+     - passed: the specification's insertion delay budget names the spare's
+       items in ps (the routed trunk up to 25.2 ps over the top's share, the
+       ECO -0.9 ps, 13.8 ps left to the limit, route-top-12 and eco-top-1).
+       Flat latency is unchanged by the ECO within 1 ps (586.2 ps before,
+       585.3 ps after, at SS)
 
    * - R4-8
      - The section does not say how the scan shift clock reaches the partitions or

@@ -649,6 +649,14 @@ The budget counts at SS with the 5% late derate, as flat timing reads it:
    * - Total
      - 600 ps
 
+The spare's items, on route-top-12 at SS with the derate: the routed trunk
+reaches the partition clock pins at 332.1 to 355.2 ps, up to 25.2 ps over the
+top's share (``scripts/clock_trunks.tcl``); the ECO's loads on the frozen tree
+move the latest register by -0.9 ps (586.2 ps before, 585.3 ps after,
+eco-top-1); 13.8 ps remain to the limit. The spread between the corners takes
+none of it, since the insertion delay is judged at SS, where it is largest
+(412.0 ps at FF).
+
 The top's share follows from the path length and the repeated wire's delay.
 From the clock pin at (3, 0) the trunk runs 171 um north to the spine's centre
 line and 339 um east to the centre, and the H-tree adds 257 um east or west
