@@ -198,12 +198,13 @@ proc repeater {name driver load slew} {
   set x [expr {($dx + [lindex $far_xy 0]) / 2.0 / $dbu}]
   set y [expr {($dy + [lindex $far_xy 1]) / 2.0 / $dbu}]
   incr repeaters
-  set buffer close_repeater_$repeaters
-  insert_buffer -buffer_cell $cell -load_pins [get_pins $moved] -location [list $x $y] \
-    -buffer_name $buffer -net_name ${buffer}_net
+  # insert_buffer appends a number to the names that it is given.
+  set made [insert_buffer -buffer_cell $cell -load_pins [get_pins $moved] -location [list $x $y] \
+    -buffer_name close_repeater_$repeaters -net_name close_repeater_${repeaters}_net]
+  set buffer [get_full_name $made]
   set inst [$block findInst $buffer]
   if {$inst eq "NULL"} {
-    error "insert_buffer made no $buffer"
+    error "insert_buffer made no close_repeater_$repeaters"
   }
   if {[$inst getPlacementStatus] ni {PLACED LOCKED FIRM}} {
     $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
