@@ -304,11 +304,11 @@ Area is cells and taps without SRAMs, in um2. Records are linked by name.
      - eee4b90
      - ECO on route-bank-3, sign-off FAIL (slack, electrical)
      - -11.9
-     - 
+     -
      - +5.0
-     - 
+     -
      - 0
-     - 
+     -
      - top_route_6
    * - route-bank-5
      - fae_bank
@@ -381,3 +381,39 @@ Area is cells and taps without SRAMs, in um2. Records are linked by name.
      - 0
      - 5,319.7
      - release_run_1
+
+   * - route-top-13
+     - fae_top
+     - 9fb723a
+     - route-top-12 with the closing stage, trial in the main build; sign-off 29 passed, electrical failed only on a stale pending row
+     - +24.6
+     - 0.0
+     - +2.7
+     - 0
+     - 0
+     - 6,098.0
+     - closure_trial_1
+
+   * - eco-bank-4
+     - fae_bank
+     - 9fb723a
+     - ECO trial on route-bank-5 (eco-bank-3 settings, new route script), SIGNOFF PASS, utilization 52.92%
+     - +18.0
+     - 0.0
+     - +5.1
+     - 0
+     - 0
+     - 5,319.7
+     - closure_trial_1
+
+   * - eco-top-2
+     - fae_top
+     - 9fb723a
+     - ECO trial on route-top-13, two rounds routed, closing stage stopped (fixed c4a7e9e), not signed off
+     -
+     -
+     -
+     - 0
+     -
+     -
+     - closure_trial_1

@@ -14,7 +14,8 @@ hardened partition `fae_bank`.
 <img src="runs/fae_top_route.png" width="500" alt="fae_top routed">
 
 *`fae_top` routed: eight `fae_bank` partitions in two rows around the 60 um
-spine (run route-top-12 of release-run-1, commit 74c7471).*
+spine (run route-top-13, a trial in the main build with the scripts of commit
+9fb723a; run record `runs/closure_trial_1.rst`).*
 
 ## Status
 
@@ -24,57 +25,54 @@ build folder passes every step for both revisions at both levels.
 
 That run was made once, as release-run-1: a fresh clone of commit 74c7471 with
 an empty build folder, about 5 h (run record `runs/release_run_1.rst`). It
-built route-bank-5, route-top-12, eco-bank-1 and eco-top-1. Every figure
-below comes from that run unless its row names another.
+built route-bank-5, route-top-12, eco-bank-1 and eco-top-1 and failed 5
+steps. The fixes since then ran as trials in the main build folder (run record
+`runs/closure_trial_1.rst`), not yet from a fresh clone. Figures name their
+run: release-run-1's runs, or the trials route-top-13, eco-bank-4 and
+eco-top-2.
 
-- Closed: the partition is SIGNOFF PASS in both revisions (route-bank-5 and
-  eco-bank-1). Flat timing passes at SS and FF in both modes for both
+- Closed in release-run-1: the partition is SIGNOFF PASS in the base
+  (route-bank-5). Flat timing passes at SS and FF in both modes for both
   revisions, with the insertion delay at 586.2 ps and skew 86.7 ps at SS
   (limits 600 ps and 100 ps), and the clock transition check passes every
   clock pin of both levels and flat (69.3 ps at SS). Design figures, floorplan
   and scan rules, the ECO instance count and the ECO floorplan comparison,
   four-state reset, commit latency and the hand-off of both revisions pass.
-- Open: the top's data transition in the base revision. The routed repair
-  leaves one wire repeater (`wire35084`, BUFx4f) too weak for the wire that it
-  drives, and `place28320/A` reads 132.8 ps at SS against 120 ps. Three
-  attempts have missed: routed slew margins of 10% and 20% (route-top-10 and
-  route-top-11, 121.4 ps and 132.5 ps) and the SLVT twin of the driver
-  (route-top-12, 141.0 ps to 132.8 ps). A swap can't change the wire, so only
-  a larger driver or one more repeater with the net routed again closes it.
-  route-top-12's sign-off is SIGNOFF FAIL on this pin (open, on the pending
-  list) and on its record check, whose pending row had gone stale once the
-  run recorded its figures; the row is removed. Its 28 other checks pass,
-  setup +24.6 ps and hold +3.1 ps among them.
-- Open: the partition ECO's utilization, 53.19% against the 53% target
-  (eco-bank-1 adds 782 cells and 95.4 um2). A second attempt, which swaps
-  drivers to SLVT before it adds repeaters, reached 53.05% (trial
-  eco-bank-2, commit 68bbb5b). A third, which also buffers only above
-  85.5 ps (5% slew margin), reached 52.92% with setup +19.7 ps, hold
-  +5.0 ps at FF, data transition 85.5 ps and 1.46% of the instances touched
-  on the flow's reports (trial eco-bank-3, commit f772da8). It has not been
-  signed off, and the top ECO has not been rerun on its views.
-- Open: the top ECO (eco-top-1, two rounds, 465 instances touched) leaves
-  one data pin at 92.2 ps against 90 ps (`place22999/A`) and one hold path
-  from the port `exp_ready` to `end_sent` at -1.0 ps at FF with the 10 ps
-  uncertainty, and sign-off's routing check finds 12 M6 spacing violations
-  between two clock spine nets and two data nets that the ECO routed again.
-  Sign-off fails on these three (electrical, slack, routing); its 27 other
-  checks pass, frozen, equivalence, DRC and LVS included. Flat timing of the ECO
-  revision passes (hold +2.7 ps at FF), because there the port budgets count
-  from the later mean arrival of the flat design. One attempt has been made.
-- Open: two own steps of release-run-1 failed on faults of the checks
-  themselves. The clock transition check's planted fault looked for the trunk
-  repeater in LVT only, and the top's scan shift build hit a 300 s time-out
-  beside the other steps. Both were fixed in commit 609992c and rerun on the
-  release run's databases: the planted fault now fails as it should (113.2 ps
-  at `clock_trunk__3/A`), and the scan shift passes all 12 partition and
-  107 top chains (the top's build took 316 s).
-- Open: `checks/model_inputs.sh` (added after the run) times the partition's
-  models against its routed netlist. The setup and hold arcs of all 366
-  inputs match within 0.001 ps, but the clock-to-output arcs carry the late
-  arrival only, so hold from a partition output reads up to 15.5 ps (SS) and
-  7.1 ps (FF) optimistic on the model. Flat timing, which passes, holds the
-  true figures.
+- Closed on a trial, open until a fresh-clone run: the top's data transition
+  in the base. A new closing stage (`flow/close.tcl`, after the Vt swaps)
+  resizes the drivers of data pins over a target on the extracted wires, or
+  adds a repeater, and routes only their nets again
+  (`flow/route_incremental.tcl`). On route-top-13 it resized three BUFx4f wire
+  repeaters, and `place28320/A` fell from 132.8 ps to 108.1 ps (limit 120 ps),
+  the fourth attempt after routed slew margins of 10% and 20% and the SLVT
+  twin. Sign-off of route-top-13 passes 29 checks and failed electrical only
+  on the pending row that had nothing left under it, now removed; setup
+  +24.6 ps, hold +2.7 ps. Flat timing, clock transition, design figures,
+  scan shift (12 and 107 chains) and floorplan rules pass on it.
+- Closed on a trial, open until a fresh-clone run: the partition ECO's
+  utilization. eco-bank-4 (5% slew margin, SLVT drivers first, the third
+  attempt) is SIGNOFF PASS at 52.92% against 53%, setup +18.0 ps, hold +5.1
+  ps with the 10 ps uncertainty; eco-bank-1 of release-run-1 was 53.19%.
+- Open: the top ECO. eco-top-1 (release-run-1) fails sign-off on one data
+  pin at 92.2 ps against 90 ps, one hold path from `exp_ready` at -1.0 ps at
+  FF, and 12 M6 spacings between the clock spine and two rerouted data nets.
+  The causes found: the repair's buffering plans on estimated wires, which
+  read long M4 wires faster than extraction; sign-off counts the port
+  budgets from a reference register that it picks with one corner loaded
+  (6.8 ps later at FF than the flow's); and the router does not keep the
+  kit's 0.072 um wide-wire spacing to the 0.160 um trunk wires when it routes
+  next to them on a routed database, nor does its own check see it. The
+  second attempt, eco-top-2, has the closing stage after the last round, a
+  20 ps hold uncertainty at the 199 `exp_ready` registers and new routes
+  kept off M6 and M7. Its two rounds routed with 0 markers, and its closing
+  stage resized one driver and added two repeaters for the three pins over
+  85.5 ps (worst 97.3 ps); its reroute, fill and sign-off did not finish in
+  the session, so it has no sign-off figure.
+- Open: `checks/model_inputs.sh` times the partition's models against its
+  routed netlist. The setup and hold arcs of all 366 inputs match within
+  0.001 ps, but the clock-to-output arcs carry the late arrival only, so hold
+  from a partition output reads up to 15.5 ps (SS) and 7.1 ps (FF)
+  optimistic on the model. Flat timing, which passes, holds the true figures.
 
 Open items are in `signoff/pending`. Figures in the table name their run.
 
@@ -86,12 +84,12 @@ Open items are in `signoff/pending`. Figures in the table name their run.
 | Cells as placed | about 200,000 | 316,294: eight partitions of 34,939 (logic 23,323, clock tree 1,416, repair 5,561, hold 4,639) and the top 36,782 (logic 22,355, clock tree 1,824, repair 10,946, hold 1,657). The plan counted synthesized cells only, and repair and hold buffers add 44% in the partition | `checks/design_figures.sh`, route-bank-5, route-top-12 | 323,001: partition 35,721, top 37,233 |
 | Partition cells | about 23,000 | 25,167 synthesized with scan ports | signoff size, route-bank-5 | frozen |
 | Partition setup at SS, hold at FF | clean | SIGNOFF PASS (+6.5 ps, +4.6 ps) | route-bank-5 | SIGNOFF PASS (+18.0 ps, +5.1 ps with 10 ps uncertainty) |
-| Top setup at SS, hold at FF | clean | +24.6 ps, +3.1 ps (sign-off slack passes) | route-top-12 | sign-off setup +6.7 ps, hold -1.0 ps at FF on one port path (`exp_ready` to `end_sent`), eco-top-1 |
+| Top setup at SS, hold at FF | clean | +24.6 ps, +3.1 ps (sign-off slack passes); route-top-13 +24.6 ps, +2.7 ps | route-top-12, route-top-13 | sign-off setup +6.7 ps, hold -1.0 ps at FF on one port path (`exp_ready` to `end_sent`), eco-top-1 |
 | Flat timing, SS and FF, both modes | clean | setup +15.4 ps (SS), hold +4.6 ps (FF), shift clean | `checks/flat_timing.sh`, route-top-12 | setup +6.7 ps, hold +2.7 ps with 10 ps uncertainty, shift clean |
-| Max transition, data | 120 ps (ECO 90 ps) | partition clean (SIGNOFF PASS); top one pin at 132.8 ps (sign-off open) | route-bank-5, route-top-12 | partition 81.0 ps (SIGNOFF PASS); top one pin at 92.2 ps (sign-off FAIL) |
+| Max transition, data | 120 ps (ECO 90 ps) | partition clean (SIGNOFF PASS); top one pin at 132.8 ps (route-top-12), 108.1 ps worst after the closing stage (route-top-13, sign-off electrical clean) | route-bank-5, route-top-12, route-top-13 | partition 81.0 ps (eco-bank-1), 85.5 ps (eco-bank-4), SIGNOFF PASS; top one pin at 92.2 ps (sign-off FAIL, eco-top-1) |
 | Max transition, clock | 80 ps | 66.9 ps partition, 69.3 ps top and flat (SS) | `checks/clock_transition.sh`, route-bank-5, route-top-12 | 67.0 ps partition, 68.9 ps top and flat |
 | Insertion delay, skew | at most 600 ps, 100 ps | 586.2 ps, 86.7 ps at SS (412.0 ps, 65.1 ps at FF) | `checks/flat_timing.sh`, route-top-12 | 585.3 ps, 87.1 ps at SS (411.4 ps, 65.3 ps at FF) |
-| Partition utilization | 53% routed | 52.73% on 159 x 135 um | `checks/design_figures.sh`, route-bank-5 | 53.19% (miss); trials 53.05% (eco-bank-2), 52.92% (eco-bank-3, not signed off) |
+| Partition utilization | 53% routed | 52.73% on 159 x 135 um | `checks/design_figures.sh`, route-bank-5 | 53.19% (miss, eco-bank-1); 52.92% SIGNOFF PASS on trial eco-bank-4 |
 | Outline | 2:1 top, 12 um channels | 684 x 342 um, partitions 159 x 135 um | floorplan rules, release-run-1 | frozen, equal to the base's |
 | SLVT share | at most 28% per level | 8.59% partition, 8.46% top | `checks/design_figures.sh`, route-bank-5, route-top-12 | 8.46% partition, 8.48% top |
 | Hold buffers | under 8% of cell area | 6.40% partition, 1.98% top | `checks/design_figures.sh`, route-bank-5, route-top-12 | 6.43% partition, 1.96% top |
@@ -105,12 +103,12 @@ Open items are in `signoff/pending`. Figures in the table name their run.
 
 ## Release
 
-Release 1.0 is not declared. release-run-1 (commit 74c7471) is the first
-`make signoff` from a fresh clone with an empty build folder. It did not pass
-every step, so `signoff run --release` was not run on it. Open before a
-second run: the top's data transition in the base (three attempts missed),
-the partition ECO's utilization (closed on the flow's reports by trial eco-bank-3, not yet signed off), the top ECO's one data pin, one port hold path and 12 routing spacings (one attempt each) and the
-partition models' clock-to-output arcs.
+Release 1.0 is not declared. release-run-1 (commit 74c7471) is the only
+`make signoff` from a fresh clone with an empty build folder so far. It did
+not pass every step, so `signoff run --release` was not run on it. Before a
+second such run (about 5 h 20 min, to be started first in a session): the top
+ECO's second attempt (eco-top-2) must reach sign-off, and the partition
+models' clock-to-output arcs stay open.
 
 ## RTL freeze
 
@@ -155,7 +153,9 @@ ASAP7 kit under `$FLOW_HOME/platforms/asap7`, and Debian's `rumur` for
   closes with a line `N passed, N failed`.
 - Flow: `make fae_bank-gds` and `make fae_top-gds` run a level from synthesis
   to GDS (the top after the partition's views, `make fae_bank-views`), with
-  the closure stage of Vt swaps on the routed database (`vt_swap`) before fill;
+  the closure stages of Vt swaps (`vt_swap`) and of driver resizing or
+  repeaters with an incremental route (`close`) on the routed database before
+  fill;
   `make LEVEL-report-final` writes the final reports; `make times` lists
   stage times. `make handoff REVISION=base LEVEL=...` collects GDS, LEF,
   Liberty, netlist, SPEF and SDC of a routed level under
