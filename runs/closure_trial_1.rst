@@ -3,7 +3,7 @@ Closure trial 1: closing stage and second ECO attempt
 
 Trial runs in the main build folder, not a fresh clone, on the databases of
 release-run-1 (route-bank-5 and route-top-12), with the scripts of commits
-9fb723a and c4a7e9e. They are no sign-off of the design: only a ``make
+2ed72d7 and c4a7e9e. They are no sign-off of the design: only a ``make
 signoff`` from a fresh clone with an empty build folder is.
 
 route-top-13

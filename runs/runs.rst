@@ -384,7 +384,7 @@ Area is cells and taps without SRAMs, in um2. Records are linked by name.
 
    * - route-top-13
      - fae_top
-     - 9fb723a
+     - 2ed72d7
      - route-top-12 with the closing stage, trial in the main build; sign-off 29 passed, electrical failed only on a stale pending row
      - +24.6
      - 0.0
@@ -396,7 +396,7 @@ Area is cells and taps without SRAMs, in um2. Records are linked by name.
 
    * - eco-bank-4
      - fae_bank
-     - 9fb723a
+     - 2ed72d7
      - ECO trial on route-bank-5 (eco-bank-3 settings, new route script), SIGNOFF PASS, utilization 52.92%
      - +18.0
      - 0.0
@@ -408,7 +408,7 @@ Area is cells and taps without SRAMs, in um2. Records are linked by name.
 
    * - eco-top-2
      - fae_top
-     - 9fb723a
+     - 2ed72d7
      - ECO trial on route-top-13, two rounds routed, closing stage stopped (fixed c4a7e9e), not signed off
      -
      -

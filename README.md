@@ -15,7 +15,7 @@ hardened partition `fae_bank`.
 
 *`fae_top` routed: eight `fae_bank` partitions in two rows around the 60 um
 spine (run route-top-13, a trial in the main build with the scripts of commit
-9fb723a; run record `runs/closure_trial_1.rst`).*
+2ed72d7; run record `runs/closure_trial_1.rst`).*
 
 ## Status
 
