@@ -65,7 +65,8 @@ $(BUILD)/views/views.done: $(BUILD)/views/views.stamp $(BUILD)/$(VIEW_SOURCE).od
 views: $(BUILD)/views/views.done
 
 ifeq ($(LEVEL),fae_top)
-PARTITION_VIEWS := build/fae_bank/views/fae_bank.lef $(foreach corner,$(VIEW_CORNERS),build/fae_bank/views/fae_bank_$(corner).lib)
+PARTITION_VIEWS := build/fae_bank/views/fae_bank.lef $(foreach corner,$(VIEW_CORNERS),build/fae_bank/views/fae_bank_$(corner).lib \
+  build/fae_bank/views/fae_bank_$(corner)_min.lib)
 PARTITION_GDS := build/fae_bank/6_final.gds
 endif
 

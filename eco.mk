@@ -12,7 +12,8 @@ ECO_ENV := BASE=$(BUILD) BUILD=$(ECO_BUILD) NUM_THREADS=$(ECO_THREADS)
 .PHONY: eco eco-views eco-partition eco-count eco-count-fault eco-floorplan eco-floorplan-fault
 
 ifeq ($(LEVEL),fae_top)
-ECO_PARTITION := build/eco/fae_bank/views/fae_bank.lef $(foreach corner,$(VIEW_CORNERS),build/eco/fae_bank/views/fae_bank_$(corner).lib)
+ECO_PARTITION := build/eco/fae_bank/views/fae_bank.lef $(foreach corner,$(VIEW_CORNERS),build/eco/fae_bank/views/fae_bank_$(corner).lib \
+  build/eco/fae_bank/views/fae_bank_$(corner)_min.lib)
 ECO_PARTITION_GDS := build/eco/fae_bank/6_final.gds
 endif
 

@@ -19,7 +19,7 @@ HANDOFF_LOGS := build/handoff/logs/$(REVISION)/$(LEVEL)
 HANDOFF_SDC := $(foreach mode,$(HANDOFF_MODES),constraints/$(LEVEL)$(if $(filter eco,$(REVISION)),.eco).$(mode).sdc)
 
 HANDOFF_FILES := $(HANDOFF_DIR)/$(LEVEL).gds $(HANDOFF_DIR)/$(LEVEL).lef \
-  $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(LEVEL)_$(corner).lib) \
+  $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(LEVEL)_$(corner).lib $(HANDOFF_DIR)/$(LEVEL)_$(corner)_min.lib) \
   $(HANDOFF_DIR)/$(LEVEL).v $(HANDOFF_DIR)/$(LEVEL).spef \
   $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/$(LEVEL).$(mode).sdc)
 
@@ -70,7 +70,7 @@ handoff-partition:
 	$(if $(HANDOFF_PARTITION),$(MAKE) --no-print-directory handoff REVISION=$(REVISION) LEVEL=fae_bank,@true)
 
 handoff_model_inputs = $(HANDOFF_SOURCE)/6_final.odb $(HANDOFF_SOURCE)/6_final.spef $(HANDOFF_VIEWS_SDC) \
-  $(if $(HANDOFF_PARTITION),$(HANDOFF_PARTITION)/fae_bank_$(1).lib)
+  $(if $(HANDOFF_PARTITION),$(HANDOFF_PARTITION)/fae_bank_$(1).lib $(HANDOFF_PARTITION)/fae_bank_$(1)_min.lib)
 
 # The corner stamps are kept, or make would delete them as intermediate files.
 .SECONDARY: $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_STAMPS)/$(LEVEL)_$(corner).lib.stamp)
@@ -92,3 +92,8 @@ $(HANDOFF_DIR)/$(LEVEL)_slow.lib $(HANDOFF_DIR)/$(LEVEL).lef &: $(HANDOFF_STAMPS
 $(HANDOFF_DIR)/$(LEVEL)_%.lib: $(HANDOFF_STAMPS)/$(LEVEL)_%.lib.stamp
 	@mkdir -p $(HANDOFF_DIR)
 	$(call handoff_model,$*)
+
+# The early library of a corner comes from the same session as the late one. This rule
+# has the shorter stem, so make takes it for *_min.lib.
+$(HANDOFF_DIR)/$(LEVEL)_%_min.lib: $(HANDOFF_DIR)/$(LEVEL)_%.lib
+	$(call handoff_require,$@)

@@ -37,7 +37,7 @@ done
 [ -d "${FLOW_HOME:-/missing}/platforms/asap7/lib/NLDM" ] || fail "missing the ASAP7 Liberty under FLOW_HOME"
 inputs=(checks/model_inputs.tcl flow/asap7.tcl "$MODEL_BANK_NETLIST" "$MODEL_BANK_SPEF" "$MODEL_VIEWS_SDC")
 for corner in "${corners[@]}"; do
-  inputs+=("$views/fae_bank_$corner.lib")
+  inputs+=("$views/fae_bank_$corner.lib" "$views/fae_bank_${corner}_min.lib")
 done
 for file in "${inputs[@]}"; do
   [ -s "$file" ] || fail "missing $file"
@@ -74,6 +74,7 @@ for corner in "${corners[@]}"; do
   start=$SECONDS
   for side in flat model; do
     MODEL_SIDE=$side MODEL_CORNER=$corner MODEL_REPORTS=$reports MODEL_LIBERTY=$liberty \
+      MODEL_LIBERTY_MIN=$views/fae_bank_${corner}_min.lib \
       timeout 1800 sta -no_init -no_splash -threads 2 -exit checks/model_inputs.tcl \
       > "$reports/$side.log" 2>&1
     status=$?
@@ -93,11 +94,13 @@ for corner in "${corners[@]}"; do
     fi
   done
   cat "$figures"
-  warnings=$(grep -c "^Warning.*$(basename "$liberty")" "$reports/model.log" 2> /dev/null)
-  if [ "${warnings:-0}" -ne 0 ]; then
-    echo "FAIL  liberty $corner  $warnings warnings on $liberty, see $reports/model.log"
-    failures=$((failures + 1))
-  fi
+  for file in "$liberty" "$views/fae_bank_${corner}_min.lib"; do
+    warnings=$(grep -c "^Warning.*$(basename "$file")" "$reports/model.log" 2> /dev/null)
+    if [ "${warnings:-0}" -ne 0 ]; then
+      echo "FAIL  liberty $corner  $warnings warnings on $file, see $reports/model.log"
+      failures=$((failures + 1))
+    fi
+  done
   unparsed=$(grep -cvE '^(PASS|FAIL|info|done)  ' "$figures")
   if [ "$unparsed" -ne 0 ]; then
     echo "FAIL  session $corner  $unparsed unparsed lines in $figures"

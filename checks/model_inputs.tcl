@@ -179,14 +179,16 @@ if {$side eq "flat"} {
 # The model is read as the top reads it, alone in a wrapper. Its inputs get no driving
 # cell, because the views' driving cell is already inside the arcs. The derates are the
 # top's, which it applies to the clock-to-output arcs, and the outputs keep the views'
-# 10 fF.
-read_liberty $::env(MODEL_LIBERTY)
+# 10 fF. The late library serves max analysis and the early one, *_min.lib, min analysis.
+read_liberty -max $::env(MODEL_LIBERTY)
+read_liberty -min $::env(MODEL_LIBERTY_MIN)
 set cells [get_lib_cells -quiet */$partition]
-if {[llength $cells] != 1} {
-  judge 0 pins "[llength $cells] cells named $partition in the Liberty read"
+if {[llength $cells] != 2} {
+  judge 0 pins "[llength $cells] cells named $partition in the two libraries read, two expected"
   finish
   exit 1
 }
+set cells [lindex $cells 0]
 read_verilog $reports/wrapper.v
 link_design ${partition}_reading
 set channel [open $reports/clock.txt]

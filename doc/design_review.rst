@@ -257,11 +257,18 @@ commit of the bench run that showed it.
        the flat routed partition
      - passed for the inputs: the 732 setup and 732 hold arcs of the 366
        inputs equal flat timing within 0.001 ps at SS and FF (route-bank-4
-       rebuilt at commit 74c7471). Open for the outputs: the clock-to-output
-       arcs carry the late arrival only, so hold from a partition output
-       reads up to 15.5 ps (SS, ``scan_out[3]``) and 7.1 ps (FF,
-       ``bex_valid``) optimistic on the model, and the late arcs up to
-       2.0 ps optimistic; flat timing holds the true figures
+       rebuilt at commit 74c7471). Open for the outputs in release-run-1:
+       the clock-to-output arcs carried the late arrival only, so hold from
+       a partition output read up to 15.5 ps (SS, ``scan_out[3]``) and
+       7.1 ps (FF, ``bex_valid``) optimistic on the model, and the late arcs
+       up to 2.0 ps optimistic; flat timing holds the true figures. Passed
+       on a trial, open until a fresh-clone run: each corner now has a late
+       and an early library (``*_min.lib``) with shifted clock-to-output
+       tables, and on route-bank-5's database all 396 late and 396 early
+       output arcs equal flat timing within 0.001 ps at SS and FF (main
+       build, views of the working tree after commit d45c0a9). Sign-off
+       reads the late library only, so its early reading of partition
+       outputs stays optimistic by the figures above
 
    * - R3-2
      - The SRAM clock lead of about 50 ps is a mean at SS without derates. At

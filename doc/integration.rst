@@ -35,8 +35,13 @@ of one of its inputs has changed.
      - ``6_final.odb``, written in the slow corner's session
    * - ``LEVEL_slow.lib``, ``LEVEL_typical.lib``, ``LEVEL_fast.lib``
      - timing models at SS (0.63 V, 100 C), TT (0.70 V, 25 C) and FF
-       (0.77 V, 0 C), in ps and fF
+       (0.77 V, 0 C), in ps and fF, for max (late) analysis
      - ``6_final.odb`` and ``6_final.spef``, one OpenROAD session a corner
+   * - ``LEVEL_slow_min.lib``, ``LEVEL_typical_min.lib``,
+       ``LEVEL_fast_min.lib``
+     - the same models with the early clock-to-output arcs, for min (early)
+       analysis
+     - the same session as the corner's late model
    * - ``LEVEL.v``
      - netlist, without fill and tap cells
      - ``6_final.v``
@@ -58,14 +63,28 @@ Notes on the views:
   until then. No ECO views SDC exists today. The views SDC sets no
   uncertainty, and the models carry no transition limit, so the two
   revisions' limits do not enter the models.
+* A Liberty timing arc carries one clock-to-output table, and OpenSTA reads
+  no early-only arc from it, so each corner has two models. The late one
+  (``LEVEL_CORNER.lib``) is for max analysis, the early one
+  (``LEVEL_CORNER_min.lib``) for min analysis; read them as
+  ``read_liberty -max`` and ``read_liberty -min``, with ``-corner`` where
+  several corners are loaded. Their setup and hold arcs are equal. Each
+  clock-to-output table is shifted so that, with the top's 5% cell derates,
+  its value at the views' 10 fF load gives the block's own late and early
+  arrival. With the late arc alone, a hold path that starts at a partition
+  output read up to 15.5 ps (SS) and 7.1 ps (FF) optimistic on route-bank-5,
+  and a setup path up to 2.0 ps optimistic.
 * ``checks/model_inputs.sh`` times the partition's models against its
-  routed netlist and SPEF, pin by pin. The setup and hold arcs of every input
-  equal flat timing within 0.001 ps at SS and FF. The clock-to-output arcs
-  carry the late arrival only, so a hold path that starts at a partition
-  output reads up to 15.5 ps (SS) and 7.1 ps (FF) optimistic on the model,
-  and a setup path up to 2.0 ps optimistic. Hold across the partition
-  outputs must therefore be judged on flat timing, which passes, or with
-  that much extra hold margin on the model.
+  routed netlist and SPEF, pin by pin: the setup and hold arcs of every
+  input and the late and early clock-to-output arrivals of every output, at
+  SS and FF. On route-bank-5's database, with both libraries, every figure
+  equals flat timing within 0.001 ps (a trial in the main build, not a
+  fresh-clone run).
+* Sign-off reads one Liberty for each corner of a macro, the late one, so
+  its early reading of a path from a partition output rests on the late arc
+  and is optimistic by up to the figures above. Flat timing
+  (``checks/flat_timing.sh``), which reads the partitions' netlists and
+  parasitics, judges those paths with the true figures.
 * The top's models read the partition's models from the hand-off folder of
   the same revision. Each model carries the clock latency inside it as
   minimum and maximum clock tree paths.

@@ -8,7 +8,8 @@ foreach corner [dict keys $partition_libs] {
 }
 set macro_lefs [string map [list $partition_views $eco_views] $macro_lefs]
 set gds_files [string map [list build/fae_bank/6_final.gds build/eco/fae_bank/6_final.gds] $gds_files]
-foreach file [concat [dict values $partition_libs] [list build/eco/fae_bank/6_final.gds]] {
+foreach file [concat [dict values $partition_libs] [lmap lib [dict values $partition_libs] {partition_min_liberty $lib}] \
+  [list build/eco/fae_bank/6_final.gds]] {
   if {![file exists $file]} {
     error "missing $file of the partition's ECO"
   }

@@ -64,8 +64,20 @@ proc read_libraries {corner} {
     read_liberty $lib
   }
   if {[info exists ::partition_libs]} {
-    read_liberty [dict get $::partition_libs $corner]
+    read_partition_liberty [dict get $::partition_libs $corner]
   }
+}
+
+# A partition's timing view of a corner is two libraries: the late one for max analysis
+# and the early one, *_min.lib beside it, for min analysis, since a Liberty arc carries one
+# clock-to-output table (flow/views.tcl).
+proc partition_min_liberty {file} {
+  return [file rootname $file]_min.lib
+}
+proc read_partition_liberty {file {corner ""}} {
+  set where [expr {$corner eq "" ? {} : [list -corner $corner]}]
+  read_liberty {*}$where -max $file
+  read_liberty {*}$where -min [partition_min_liberty $file]
 }
 
 proc open_checkpoint {name corner {mode flow}} {

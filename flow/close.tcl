@@ -49,7 +49,7 @@ foreach corner {slow fast} {
     read_liberty -corner $corner $lib
   }
   if {[info exists partition_libs]} {
-    read_liberty -corner $corner [dict get $partition_libs $corner]
+    read_partition_liberty [dict get $partition_libs $corner] $corner
   }
 }
 read_db $start

@@ -10,9 +10,10 @@ set corners {slow typical fast}
 define_corners {*}$corners
 source $kit/liberty_suppressions.tcl
 foreach corner $corners {
-  foreach lib [concat [cell_libraries $corner {L R SL}] $macro_libs [dict get $partition_libs $corner]] {
+  foreach lib [concat [cell_libraries $corner {L R SL}] $macro_libs] {
     read_liberty -corner $corner $lib
   }
+  read_partition_liberty [dict get $partition_libs $corner] $corner
 }
 read_db $build/3_place.odb
 read_sdc constraints/$::env(LEVEL).func.sdc

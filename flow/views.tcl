@@ -33,6 +33,30 @@ if {$source eq "6_final"} {
   estimate_parasitics -placement
 }
 
+# OUTPUT ARRIVALS
+# The clock-to-output arrivals of this session, early and late with the views' derates,
+# read before any input delay can launch a path to an output, and before the model is
+# written: read after write_timing_model, they were up to 9.5 ps earlier on route-bank-5
+# than in a session that reads them alone. write_timing_model gives each output one arc,
+# from the late arrival, which the top derates again both ways: on
+# route-bank-5 the top then read the early arrival up to 15.5 ps late at SS (7.1 ps at
+# FF), which hides hold misses, and the late one up to 2.0 ps early. Each arc is shifted
+# below (OUTPUT ARCS) so that the top's derates give this session's arrivals, in two
+# libraries: the late one for max analysis and the early one, *_min.lib, for min.
+set output_arrivals {}
+sta::find_timing
+foreach port [all_outputs] {
+  set pin [sta::get_port_pin $port]
+  foreach transition {rise fall} {
+    foreach side {max min} {
+      set arrival [get_property $pin arrival_${side}_$transition]
+      if {abs($arrival) < 1e6} {
+        dict set output_arrivals [get_full_name $port] $side $transition $arrival
+      }
+    }
+  }
+}
+
 # TIMING MODEL
 set model $views/$::env(LEVEL)_$corner.lib
 write_timing_model -library_name $::env(LEVEL)_$corner -cell_name $::env(LEVEL) $model
@@ -105,6 +129,118 @@ close $channel
 puts "input checks: $rewritten arcs rewritten on [dict size $checks] inputs"
 if {$rewritten == 0} {
   error "$model: no setup or hold arc rewritten"
+}
+
+# OUTPUT ARCS
+# Each clock-to-output table is shifted so that its value at the views' load (10 fF and
+# the pin's own capacitance, as the top reads it) is the late arrival over the top's
+# late cell derate, and in the min library the early arrival over its early derate.
+# The views' and the top's derates are read from the views SDC, which carries the top's.
+set load 10.0
+proc sdc_derate {sdc side} {
+  set channel [open $sdc]
+  set text [read $channel]
+  close $channel
+  set found [regexp -all -inline -line "^\\s*set_timing_derate\\s+-$side\\s+(\\S+)\\s+-cell_delay\\s*$" $text]
+  if {[llength $found] != 2} {
+    error "$sdc: [expr {[llength $found] / 2}] design-wide -$side -cell_delay derates, one expected"
+  }
+  return [lindex $found 1]
+}
+set late_derate [sdc_derate $views_sdc late]
+set early_derate [sdc_derate $views_sdc early]
+proc table_value {index values load} {
+  set xs [split [string map {" " ""} $index] ,]
+  set ys [split [string map {" " ""} $values] ,]
+  if {[llength $xs] != [llength $ys] || [llength $xs] < 2} {
+    error "table of [llength $xs] indices and [llength $ys] values"
+  }
+  set i 0
+  while {$i < [llength $xs] - 2 && $load > [lindex $xs [expr {$i + 1}]]} {
+    incr i
+  }
+  set x0 [lindex $xs $i]
+  set x1 [lindex $xs [expr {$i + 1}]]
+  set y0 [lindex $ys $i]
+  set y1 [lindex $ys [expr {$i + 1}]]
+  return [expr {$y0 + ($y1 - $y0) * ($load - $x0) / ($x1 - $x0)}]
+}
+proc shifted_values {values shift} {
+  set result {}
+  foreach value [split [string map {" " ""} $values] ,] {
+    lappend result [format %.5f [expr {$value + $shift}]]
+  }
+  return [join $result ,]
+}
+set channel [open $model]
+set lines [split [read $channel] \n]
+close $channel
+set pin ""
+set pin_load $load
+set arc 0
+set table ""
+set index ""
+set late_lines {}
+set early_lines {}
+set shifted 0
+set arcs_seen {}
+foreach line $lines {
+  set early_line $line
+  if {[regexp {^\s*pin\("?([^")]+)"?\)\s*\{} $line -> pin]} {
+    set pin_load $load
+    set arc 0
+  } elseif {[regexp {^\s*capacitance\s*:\s*([0-9.eE+-]+)\s*;} $line -> capacitance]} {
+    set pin_load [expr {$load + $capacitance}]
+  } elseif {[regexp {^\s*timing\(\)} $line]} {
+    set arc 0
+    set related ""
+  } elseif {[regexp {related_pin\s*:\s*"?([^";]+)"?\s*;} $line -> related]} {
+  } elseif {[regexp {timing_type\s*:\s*(\w+)\s*;} $line -> type]} {
+    set arc [expr {$type eq "rising_edge" && $related eq $clock_source && [dict exists $output_arrivals $pin]}]
+    if {$type eq "rising_edge" && $related eq $clock_source && !$arc} {
+      error "$model: $pin has a clock-to-output arc but no arrival in this session"
+    }
+  } elseif {$arc && [regexp {^\s*cell_(rise|fall)\(} $line -> transition]} {
+    set table $transition
+    set index ""
+  } elseif {$arc && $table ne "" && [regexp {^\s*index_1\("([^"]*)"\)} $line -> index]} {
+  } elseif {$arc && $table ne "" && [regexp {^(\s*values\(")([^"]*)("\);.*)$} $line -> head values tail]} {
+    if {$index eq ""} {
+      error "$model: $pin cell_$table has values but no index"
+    }
+    if {![dict exists $output_arrivals $pin max $table] || ![dict exists $output_arrivals $pin min $table]} {
+      error "$model: $pin cell_$table has no early or late $table arrival in this session"
+    }
+    set value [table_value $index $values $pin_load]
+    set late_shift [expr {[dict get $output_arrivals $pin max $table] / $late_derate - $value}]
+    set early_shift [expr {[dict get $output_arrivals $pin min $table] / $early_derate - $value}]
+    set line "$head[shifted_values $values $late_shift]$tail"
+    set early_line "$head[shifted_values $values $early_shift]$tail"
+    dict set arcs_seen "$pin $table" 1
+    incr shifted
+    set table ""
+  } elseif {[regexp {^(\s*library\s*\()([^)]*)(\).*)$} $line -> head name tail]} {
+    set early_line "$head${name}_min$tail"
+  }
+  lappend late_lines $line
+  lappend early_lines $early_line
+}
+foreach port [dict keys $output_arrivals] {
+  foreach transition {rise fall} {
+    if {![dict exists $arcs_seen "$port $transition"]} {
+      error "$model: output $port has arrivals in this session but no cell_$transition arc from $clock_source"
+    }
+  }
+}
+set early_model [file rootname $model]_min.lib
+foreach {file content} [list $model $late_lines $early_model $early_lines] {
+  set channel [open $file w]
+  puts -nonewline $channel [join $content \n]
+  close $channel
+}
+puts "output arcs: $shifted tables shifted on [dict size $output_arrivals] outputs, late derate $late_derate, early derate $early_derate"
+if {$shifted == 0} {
+  error "$model: no clock-to-output arc shifted"
 }
 
 # ABSTRACT
