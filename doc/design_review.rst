@@ -80,12 +80,14 @@ commit of the bench run that showed it.
      - The spine's registers are balanced to the partition registers, using
        the latency in the partition's timing model.
      - insertion delay and skew script on flat timing
-     - open: skew passes on flat timing in route-top-7 (84.9 ps) and
-       route-top-8 (86.4 ps, limit 100 ps), after it missed in route-top-6
-       (113.9 ps) on a slower spine root branch, now repeated every 80 um;
-       the insertion delay misses (739.2 ps in route-top-8), since the
-       partition registers' own mean lies at 682.5 ps on flat timing (run
-       records top_route_2, top_route_3 and top_route_4)
+     - passed: on flat timing of route-top-12 (release-run-1) the latest
+       register reads 586.2 ps and the skew 86.7 ps at SS (limits 600 ps and
+       100 ps), 412.0 ps and 65.1 ps at FF, and hold buffers take 1.98% of
+       the top's cell area. The spine is balanced to the partition registers
+       through the models' clock latency; its remaining offset is row R4-3.
+       Earlier: skew missed in route-top-6 (113.9 ps) on a slower spine root
+       branch, and the insertion delay missed up to route-top-8 (739.2 ps;
+       run records top_route_2, top_route_3 and top_route_4)
 
    * - DR-6
      - SRAM hold (about five buffers on each of 4 x 138 inputs, 200 um2) and
@@ -163,10 +165,13 @@ commit of the bench run that showed it.
        kit's next legal width above the minimum), and a split of 330 ps top,
        230 ps partition and 40 ps spare.
      - insertion delay and skew script on flat timing
-     - open: the routed trunk dropped to M4 under the supply via stacks
-       (route-top-8, 739.2 ps); with the clock band and SLVT repeaters the
-       partition pins are at 281 to 285 ps at SS and the latest register at
-       619.3 ps on flat timing (route-top-9, run record top_route_5)
+     - passed for the total: the latest register reads 586.2 ps at SS on
+       flat timing of route-top-12 (release-run-1), within 600 ps. The top's
+       part is over its 330 ps share by up to 25.2 ps at the partition pins,
+       which the 40 ps spare takes up (row R4-1, open). Earlier:
+       the routed trunk dropped to M4 under the supply via stacks
+       (route-top-8, 739.2 ps), and with the clock band and SLVT repeaters the
+       latest register read 619.3 ps (route-top-9, run record top_route_5)
 
    * - DR-13
      - A query right after an interval mark reads the new table, while the
