@@ -219,6 +219,9 @@ after_model-inputs = build-fae_bank
 step_model-inputs-fault = checks/expect_failure.sh 'FAIL  setup slow .*worst +20.000 ps at upd_valid\[0\] rise' \
   checks/model_inputs.sh --corner slow --fault checks/faults/shift_setup_arc.sh
 after_model-inputs-fault = model-inputs
+step_model-inputs-eco = env MODEL_BANK_NETLIST=build/eco/fae_bank/6_final.v MODEL_BANK_SPEF=build/eco/fae_bank/6_final.spef \
+  MODEL_VIEWS=build/eco/fae_bank/views MODEL_OUT=build/model_inputs_eco checks/model_inputs.sh
+after_model-inputs-eco = build-eco-fae_bank
 step_four-state = checks/four_state_reset.sh
 step_commit-latency = checks/commit_latency.sh
 step_floorplan-fae_bank = env FAE_LEVEL=fae_bank FAE_STAGE=routed FAE_ODB=build/fae_bank/6_final.odb \
@@ -266,7 +269,7 @@ SIGNOFF_STEPS := build-fae_bank build-fae_top build-eco-fae_bank build-eco-fae_t
   signoff-fae_top signoff-fae_bank-eco signoff-fae_top-eco \
   four-state commit-latency handoff-base-fae_bank handoff-base-fae_top figures-fae_bank figures-fae_top \
   floorplan-fae_bank floorplan-fae_top flat-timing flat-timing-fault clock-transition clock-transition-fault \
-  scan-shift model-inputs model-inputs-fault handoff-eco-fae_bank handoff-eco-fae_top eco-count-fae_bank eco-count-fae_top eco-count-fault \
+  scan-shift model-inputs model-inputs-fault model-inputs-eco handoff-eco-fae_bank handoff-eco-fae_top eco-count-fae_bank eco-count-fae_top eco-count-fault \
   eco-floorplan-fae_bank eco-floorplan-fae_top eco-floorplan-fault flat-timing-eco clock-transition-eco \
   figures-eco-fae_bank figures-eco-fae_top
 
