@@ -121,7 +121,7 @@ $(eval $(call openroad_stage,vt_swap,vt_swap,5_4_vt_swap,5_3_repair.odb,$(SETTIN
 # exits with status 3 after it has unrouted that pin's net, and runs again in a new session.
 CLOSE_ROUTE_ATTEMPTS := 4
 $(BUILD)/5_5_close.stamp: $(BUILD)/5_4_vt_swap.stamp FORCE
-	@$(STAMP) $@ $< flow/close.tcl flow/route_incremental.tcl flow/asap7.tcl flow/extraction.tcl \
+	@$(STAMP) $@ $< flow/close.tcl flow/route_incremental.tcl flow/trunk_clearance.tcl flow/asap7.tcl flow/extraction.tcl \
 	  $(SETTINGS):CLOSING $(SETTINGS):ROUTING $(SETTINGS):CLOCK\ TREE $(SDC) NUM_THREADS=$(NUM_THREADS)
 
 $(BUILD)/5_5_close.odb: $(BUILD)/5_5_close.stamp $(BUILD)/5_4_vt_swap.odb

@@ -43,7 +43,7 @@ $(ECO_BUILD)/eco_$(1)_repair.odb: $(ECO_BUILD)/eco_$(1)_repair.stamp $(3)
 	ECO_ROUND=$(1) $(ECO_ENV) $(RUN) $(ECO_BUILD)/logs/eco_$(1)_repair.log $(OPENROAD) eco/repair.tcl
 
 $(ECO_BUILD)/eco_$(1)_route.stamp: $(ECO_BUILD)/eco_$(1)_repair.stamp FORCE
-	@$(STAMP) $$@ $$< flow/route_incremental.tcl flow/asap7.tcl $(ECO_SETTINGS) NUM_THREADS=$(ECO_THREADS)
+	@$(STAMP) $$@ $$< flow/route_incremental.tcl flow/trunk_clearance.tcl flow/asap7.tcl $(ECO_SETTINGS) NUM_THREADS=$(ECO_THREADS)
 
 $(ECO_BUILD)/eco_$(1)_route.odb: $(ECO_BUILD)/eco_$(1)_route.stamp $(ECO_BUILD)/eco_$(1)_repair.odb
 	cp $(ECO_BUILD)/eco_$(1)_repair.odb $(ECO_BUILD)/eco_$(1)_start.odb
@@ -69,7 +69,7 @@ $(ECO_BUILD)/eco_%_route.spef: $(ECO_BUILD)/eco_%_route.odb
 # drivers or adding a repeater (flow/close.tcl), with only those nets routed again
 # (flow/route_incremental.tcl), as in the base's closing stage.
 $(ECO_BUILD)/eco_close.stamp: $(ECO_BUILD)/eco_$(ECO_LAST)_route.stamp FORCE
-	@$(STAMP) $@ $< flow/close.tcl flow/route_incremental.tcl flow/asap7.tcl flow/extraction.tcl \
+	@$(STAMP) $@ $< flow/close.tcl flow/route_incremental.tcl flow/trunk_clearance.tcl flow/asap7.tcl flow/extraction.tcl \
 	  $(ECO_SETTINGS) $(ECO_SDC) $(ECO_PARTITION) NUM_THREADS=$(ECO_THREADS)
 
 $(ECO_BUILD)/eco_close.odb: $(ECO_BUILD)/eco_close.stamp $(ECO_BUILD)/eco_$(ECO_LAST)_route.odb $(ECO_BUILD)/eco_$(ECO_LAST)_route.spef

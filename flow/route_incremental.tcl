@@ -9,18 +9,20 @@ set drc_report $::env(ROUTE_DRC)
 # Detailed route of the nets without wires on a routed database: the nets of an ECO
 # round's or the closing stage's changed cells, with the global routes that its session
 # gave them. All other wires stay.
+source flow/trunk_clearance.tcl
 read_libraries slow
 read_db $start.odb
 set_thread_count $::env(NUM_THREADS)
 set block [ord::get_db_block]
 
-set unrouted 0
+set new_nets {}
 foreach net [$block getNets] {
   if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
   if {[$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
-    incr unrouted
+    lappend new_nets $net
   }
 }
+set unrouted [llength $new_nets]
 puts "nets to route: $unrouted"
 if {$unrouted == 0} {
   write_db $result.odb
@@ -58,6 +60,12 @@ if {[info exists clock_ndr_layers]} {
     }
   }
   puts "global routes moved off the trunk layers $clock_ndr_layers: $moved"
+
+  # The guides alone did not keep every new net off the trunk layers: eco-top-2 jogged
+  # one over the spine on M6, 0.032 um from a trunk wire. The new nets therefore also
+  # take the rule of flow/trunk_clearance.tcl, and their wires on the trunk layers are
+  # measured against the trunk after the route.
+  puts "new nets given the trunk clearance rule: [trunk_clearance_rule $new_nets $clock_ndr_layers $clock_ndr_width_um]"
 }
 
 # The router can rip up the wire of an untouched net next to the new ones and then find
@@ -92,7 +100,18 @@ if {[catch {tee -variable route_log $route} message]} {
 
 set markers [detailed_route_num_drvs]
 puts "detailed route markers: $markers"
+set clearance {}
+if {[info exists clock_ndr_layers]} {
+  set clearance [trunk_clearance_violations $new_nets $clock_ndr_layers $clock_ndr_width_um clock_trunk]
+  foreach line $clearance {
+    puts "trunk clearance: $line"
+  }
+  puts "trunk clearance: [llength $clearance] wires of the $unrouted new nets closer to a trunk wire than the table asks"
+}
 write_db $result.odb
 if {$markers > 0} {
   error "detailed route left $markers markers, see $drc_report"
+}
+if {[llength $clearance] > 0} {
+  error "detailed route left [llength $clearance] wires closer to a trunk wire than the table asks"
 }
