@@ -271,9 +271,10 @@ commit of the bench run that showed it.
        and an early library (``*_min.lib``) with shifted clock-to-output
        tables, and on route-bank-5's database all 396 late and 396 early
        output arcs equal flat timing within 0.001 ps at SS and FF (main
-       build, views of the working tree after commit d45c0a9). Sign-off
-       reads the late library only, so its early reading of partition
-       outputs stays optimistic by the figures above
+       build, views of commit 486543a). Sign-off reads the late library
+       only, so its early reading of partition outputs stays optimistic, by
+       up to 17.2 ps at SS and 8.6 ps at FF with the new late arcs; flat
+       timing judges those paths
 
    * - R3-2
      - The SRAM clock lead of about 50 ps is a mean at SS without derates. At

@@ -81,8 +81,9 @@ Notes on the views:
   equals flat timing within 0.001 ps (a trial in the main build, not a
   fresh-clone run).
 * Sign-off reads one Liberty for each corner of a macro, the late one, so
-  its early reading of a path from a partition output rests on the late arc
-  and is optimistic by up to the figures above. Flat timing
+  its early reading of a path from a partition output rests on the late arc:
+  with the late arcs that equal flat timing it is up to 17.2 ps (SS) and
+  8.6 ps (FF) optimistic for hold (``scan_out[3]``, route-bank-5). Flat timing
   (``checks/flat_timing.sh``), which reads the partitions' netlists and
   parasitics, judges those paths with the true figures.
 * The top's models read the partition's models from the hand-off folder of
