@@ -1,0 +1,65 @@
+Closure trial 2: top ECO sign-off, early partition models, trunk clearance
+==========================================================================
+
+Trial runs beside release-run-2, not a fresh clone: in the main build folder
+(route-bank-5, route-top-13, eco-bank-4 and eco-top-2 of closure trial 1) and
+in a second build folder that starts from copies of them. They are no
+sign-off of the design: only a ``make signoff`` from a fresh clone with an
+empty build folder is.
+
+eco-top-2, finished
+-------------------
+
+eco-top-2 (scripts of commit d45c0a9) had stopped after its closing stage had
+resized one driver and added two repeaters. Its reroute of six nets, fill,
+outputs and reports were run on from there in a worktree of commit d45c0a9
+on the main build folder, by the commands of ``eco.mk``.
+
+- Reroute of the closing stage: 0 markers. The flow's reports: setup +9.5 ps
+  at SS, hold +5.8 ps at FF, worst data slew 85.4 ps
+  (``channel_repeater_5730918/A``), worst clock slew 69.0 ps, 0 clock pins
+  over 80 ps.
+- ``signoff run signoff/fae_top_eco.toml``: 28 passed, SIGNOFF FAIL.
+  electrical and slack failed only because their pending rows had nothing
+  left under them: worst data slew 85.4 ps at SS against 90 ps, setup
+  +13.2 ps at SS and hold +5.8 ps at FF with the 10 ps uncertainty (the
+  ``exp_ready`` path that failed eco-top-1 at -1.0 ps now passes). routing
+  stayed open under its row with one M6 spacing of 0.032 um between
+  ``clock_spine_100_1_net`` and ``net35465`` at 265.5 160.7 um (eco-top-1:
+  12). DRC, LVS, IR (1.20%), frozen and the rest pass. 37,065 cells placed,
+  283 added, 367 resized, 968 nets routed again.
+- ``net35465`` comes from round 1 (``load_slew35466``). Its global route was
+  moved to M4, but the detailed router took a 2.4 um jog on M6 over the
+  spine's stack, outside the guide, 0.032 um from a 0.160 um trunk wire
+  where the kit's table asks 0.072 um.
+
+Early partition models (commit 486543a)
+---------------------------------------
+
+``flow/views.tcl`` now reads each output's early and late arrival before it
+writes the model, shifts each clock-to-output table so that the top's 5%
+derates give those arrivals at the views' load, and writes an early library
+``*_min.lib`` beside the late one. The top's flow reads them as ``-min`` and
+``-max``.
+
+- ``checks/model_inputs.sh`` on route-bank-5's database with the new views:
+  PASS at SS and FF; all 732 setup, 732 hold, 396 late and 396 early output
+  arcs within 0.001 ps (before: early up to 15.5 ps late at SS, 7.1 ps at
+  FF; late up to 2.0 ps early). A first try read the arrivals after
+  ``write_timing_model`` and was up to 9.5 ps early (``scan_out[3]``); they
+  are now read before it.
+- The same on eco-bank-4's database and its new views (the new step
+  model-inputs-eco): PASS, every arc within 0.001 ps.
+- route-top-13's database read with the new views, func mode: the worst
+  hold at FF through a partition's export outputs is +5.7 ps
+  (``u_merge0.u_north_buffer.entry[211]``), against +11.5 ps on the late
+  arc alone.
+
+Trunk clearance (commit 6d8a30a)
+--------------------------------
+
+``scripts/trunk_clearance.tcl`` measures the wires of every net without the
+clock rule on M6 and M7 against the trunk wires. On eco-top-2's final
+database it finds one wire, ``net35465`` at 0.032 um from
+``clock_spine_100_1_net`` at 265.5 160.7 um, the one spacing of sign-off's
+routing check; on route-top-13's it finds none.

@@ -167,9 +167,11 @@ ASAP7 kit under `$FLOW_HOME/platforms/asap7`, and Debian's `rumur` for
   `make eco-count LEVEL=...` counts the instances touched against the base, and
   `make eco-floorplan LEVEL=...` compares SRAMs, outline and pins with it.
 - Reports: `scripts/sram_inputs.tcl` (hold buffers and slack at the
-  partition's SRAM inputs) and `scripts/clock_trunks.tcl` (layers of the
-  top's clock trunks, clock latency at SS and at each partition pin) run in
-  `openroad` on a routed database named by their environment variables.
+  partition's SRAM inputs), `scripts/clock_trunks.tcl` (layers of the
+  top's clock trunks, clock latency at SS and at each partition pin) and
+  `scripts/trunk_clearance.tcl` (wires on M6 and M7 closer to a clock trunk
+  wire than the kit's spacing table asks) run in `openroad` on a routed
+  database named by their environment variables.
 - Pictures: `make clock-image LEVEL=...` draws a level's routed clock tree to
   `build/LEVEL/reports/6_final.clock.png`.
 - Sign-off: `make signoff` rebuilds both levels, runs `signoff run` on each,
@@ -177,7 +179,8 @@ ASAP7 kit under `$FLOW_HOME/platforms/asap7`, and Debian's `rumur` for
   planted fault, clock transition, design figures, scan shift, four-state
   reset, commit latency, floorplan and scan rules, and the partition models
   against the routed partition with `checks/model_inputs.sh`), then builds and signs off
-  the ECO revision of both levels with the same checks on it. The steps run
+  the ECO revision of both levels with the same checks on it (the partition's
+  ECO models against its ECO netlist too). The steps run
   side by side where none reads another's results, at most four at a time
   (`SIGNOFF_PARALLEL`), each at its pinned thread count; the summary in
   `build/make-signoff/results` lists every step with its verdict and time.
