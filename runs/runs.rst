@@ -417,3 +417,27 @@ Area is cells and taps without SRAMs, in um2. Records are linked by name.
      -
      -
      - closure_trial_1
+
+   * - release-run-2
+     - both
+     - d45c0a9
+     - make signoff from a fresh clone: partition and its ECO SIGNOFF PASS; the top's detailed route killed out of memory beside a trial's, run stopped
+     - +6.5 (partition)
+     - 0.0
+     - +4.6 (partition)
+     - 0
+     - 0
+     - 5,281.1 (partition)
+     - release_run_2
+
+   * - eco-top-2 (sign-off)
+     - fae_top
+     - d45c0a9
+     - eco-top-2 finished (reroute, fill) and signed off: 28 passed, electrical and slack failed only on stale rows, routing open with one M6 spacing
+     - +13.2
+     - 0.0
+     - +5.8
+     - 0
+     - 0
+     - 6,135.7
+     - closure_trial_2

@@ -15,18 +15,18 @@ fae_bank,timed_endpoints,26550
 fae_bank,wire_length_um,277442
 fae_bank-eco,bench_repeat_records_per_cycle,1
 fae_bank-eco,bench_uniform_records_per_cycle,0.9242
-fae_bank-eco,cell_area_um2,5376.52
+fae_bank-eco,cell_area_um2,5319.72
 fae_bank-eco,core_area_um2,20831.4
 fae_bank-eco,die_area_um2,21465
 fae_bank-eco,excepted_endpoints,0
 fae_bank-eco,exceptions,2
-fae_bank-eco,hold_slack_ns,0.005099
+fae_bank-eco,hold_slack_ns,0.005057
 fae_bank-eco,period_ns,1
-fae_bank-eco,power_mw,29.2157
-fae_bank-eco,setup_slack_ns,0.018038
+fae_bank-eco,power_mw,29.1764
+fae_bank-eco,setup_slack_ns,0.017967
 fae_bank-eco,synth_cells,25167
 fae_bank-eco,timed_endpoints,26550
-fae_bank-eco,wire_length_um,278949
+fae_bank-eco,wire_length_um,278389
 fae_top,bench_repeat_records_per_cycle,1
 fae_top,bench_uniform_records_per_cycle,0.9242
 fae_top,cell_area_um2,6097.95
