@@ -107,6 +107,10 @@ if {[info exists clock_ndr_layers]} {
     puts "trunk clearance: $line"
   }
   puts "trunk clearance: [llength $clearance] wires of the $unrouted new nets closer to a trunk wire than the table asks"
+  # The rule is taken off again once the nets are routed: the repair's undo journal has
+  # no support for a net's rule, and eco-top-3's second round stopped on it (ODB-0445)
+  # when it buffered a net that the first round's route had given the rule.
+  puts "trunk clearance rule taken off [trunk_clearance_release $new_nets] nets"
 }
 write_db $result.odb
 if {$markers > 0} {

@@ -8,7 +8,7 @@
 #
 # trunk_clearance_rule gives the new nets a rule of their own that asks the table's
 # spacing for the trunk width on the trunk layers, so that the router keeps it while it
-# routes them. trunk_clearance_violations measures, on the routed database, every wire of
+# routes them, and trunk_clearance_release takes it off after the route. trunk_clearance_violations measures, on the routed database, every wire of
 # the given nets on those layers against every trunk wire of the same layer.
 
 # The spacing that the kit's table asks beside a trunk wire, in database units, by layer.
@@ -48,6 +48,18 @@ proc trunk_clearance_rule {nets layers width_um} {
     incr assigned
   }
   return $assigned
+}
+
+proc trunk_clearance_release {nets} {
+  set released 0
+  foreach net $nets {
+    set rule [$net getNonDefaultRule]
+    if {$rule ne "NULL" && [$rule getName] eq "trunk_clearance"} {
+      $net setNonDefaultRule NULL
+      incr released
+    }
+  }
+  return $released
 }
 
 # Wires of a net on the given layers, as {layer xmin ymin xmax ymax} in database units.
