@@ -184,6 +184,9 @@ set late_lines {}
 set early_lines {}
 set shifted 0
 set arcs_seen {}
+set output_clocks {}
+# Every clock's source port: the top's time-sync outputs have their arcs from ts_clk.
+set clock_sources [lsort -unique [lmap each_clock [all_clocks] {get_full_name [lindex [get_property $each_clock sources] 0]}]]
 foreach line $lines {
   set early_line $line
   if {[regexp {^\s*pin\("?([^")]+)"?\)\s*\{} $line -> pin]} {
@@ -196,9 +199,18 @@ foreach line $lines {
     set related ""
   } elseif {[regexp {related_pin\s*:\s*"?([^";]+)"?\s*;} $line -> related]} {
   } elseif {[regexp {timing_type\s*:\s*(\w+)\s*;} $line -> type]} {
-    set arc [expr {$type eq "rising_edge" && $related eq $clock_source && [dict exists $output_arrivals $pin]}]
-    if {$type eq "rising_edge" && $related eq $clock_source && !$arc} {
+    set from_clock [expr {$type eq "rising_edge" && $related in $clock_sources}]
+    set arc [expr {$from_clock && [dict exists $output_arrivals $pin]}]
+    if {$from_clock && !$arc} {
       error "$model: $pin has a clock-to-output arc but no arrival in this session"
+    }
+    # The arrivals are read over all clocks, so they belong to the arc only where one
+    # clock reaches the output.
+    if {$arc && [dict exists $output_clocks $pin] && [dict get $output_clocks $pin] ne $related} {
+      error "$model: $pin has clock-to-output arcs from [dict get $output_clocks $pin] and $related"
+    }
+    if {$arc} {
+      dict set output_clocks $pin $related
     }
   } elseif {$arc && [regexp {^\s*cell_(rise|fall)\(} $line -> transition]} {
     set table $transition
@@ -228,7 +240,7 @@ foreach line $lines {
 foreach port [dict keys $output_arrivals] {
   foreach transition {rise fall} {
     if {![dict exists $arcs_seen "$port $transition"]} {
-      error "$model: output $port has arrivals in this session but no cell_$transition arc from $clock_source"
+      error "$model: output $port has arrivals in this session but no cell_$transition arc from a clock"
     }
   }
 }

@@ -63,3 +63,19 @@ clock rule on M6 and M7 against the trunk wires. On eco-top-2's final
 database it finds one wire, ``net35465`` at 0.032 um from
 ``clock_spine_100_1_net`` at 265.5 160.7 um, the one spacing of sign-off's
 routing check; on route-top-13's it finds none.
+
+On a routed database the new rule is not enough alone: it has to come off
+the nets again after the route. eco-top-3's first try (commit 6d8a30a)
+routed round 1 with it (1,310 new nets, 0 markers, 0 wires short of the
+table's spacing), and round 2's hold repair then stopped on the undo journal,
+which has no support for a net's rule (ODB-0445). Since commit d282986 the
+route takes the rule off its nets once they are routed; the wires stay as
+routed.
+
+Flat timing of eco-top-2
+------------------------
+
+``checks/flat_timing.sh --revision eco`` on eco-top-2 (worktree of d45c0a9,
+main build): func at SS setup +8.9 ps, hold +18.3 ps; at FF hold +2.2 ps
+with the 10 ps uncertainty; latest register 586.8 ps and skew 87.0 ps at SS,
+412.4 ps and 65.3 ps at FF.
