@@ -79,3 +79,27 @@ Flat timing of eco-top-2
 main build): func at SS setup +8.9 ps, hold +18.3 ps; at FF hold +2.2 ps
 with the 10 ps uncertainty; latest register 586.8 ps and skew 87.0 ps at SS,
 412.4 ps and 65.3 ps at FF.
+
+route-top-14
+------------
+
+The base top with the early partition models, in a second build folder from
+copies of route-bank-5 and route-top-13, the partition's views written by
+hand with the views script of commit 486543a (equal to the make stage's),
+and the top rebuilt from synthesis with the scripts of commit 486543a, and
+of 6d8a30a from its closing stage on (the two differ only in the incremental
+route). It ran beside release-run-2 at a low priority, and its detailed
+route (4,203 s) is the one that ran beside release-run-2's when that was
+killed out of memory.
+
+- Closing stage: before it setup +23.0 ps and hold +7.4 ps on the flow's
+  extraction, one data pin over 110 ps (``place23011/A``, 111.4 ps), given a
+  repeater. The incremental route stopped twice on a scan enable pin without
+  an access point (DRT-1231) and routed on the third attempt with 0 markers
+  and 0 wires short of the trunk spacing. The closing route of that commit
+  left the trunk clearance rule on its nets; d282986 takes it off.
+- The top's views then stopped: an output with arrivals had no clock-to-
+  output arc from ``clk`` (``scan_out[106]``, whose arc comes from
+  ``ts_clk``). Fixed at commit ed6cf9c; with it the top's views of this
+  database write 586 shifted tables on 293 outputs at SS and FF.
+- ``scripts/trunk_clearance.tcl`` on the final database: 0 of 38,982 nets.
