@@ -342,7 +342,10 @@ commit of the bench run that showed it.
        ``scripts/clock_trunks.tcl``
      - open: on route-top-12 the eight partition clock pins read 332.1 to
        355.2 ps at SS with the derate, up to 25.2 ps over the share; the
-       latest register still reads 586.2 ps on flat timing
+       latest register still reads 586.2 ps on flat timing. On route-top-14
+       (the base rebuilt with the early partition models, a trial) the H-tree's
+       east branches routed partly on M5, the east pins read 363.9 to
+       369.2 ps, and flat timing misses at 600.2 ps and 111.4 ps of skew
 
    * - R4-2
      - The partition's 210 ps and 214 ps are tree-stage means, while the limit

@@ -103,3 +103,18 @@ killed out of memory.
   ``ts_clk``). Fixed at commit ed6cf9c; with it the top's views of this
   database write 586 shifted tables on 293 outputs at SS and FF.
 - ``scripts/trunk_clearance.tcl`` on the final database: 0 of 38,982 nets.
+- ``checks/flat_timing.sh`` (scripts of 6d8a30a): FAIL. Setup +15.4 ps at SS,
+  hold +4.6 ps at FF, shift clean, but the latest register reads 600.2 ps at
+  SS (``u_bank6/bank_q[0]``, limit 600 ps) and the skew 111.4 ps (from
+  ``u_crossbar.g_queue[3].stored[193]``, limit 100 ps); at FF 425.6 ps and
+  82.3 ps pass. route-top-13 read 586.2 ps and 86.7 ps.
+- ``scripts/clock_trunks.tcl`` gives the cause: the partition clock pins of
+  the four east partitions read 363.9 to 369.2 ps at SS (route-top-13: 351.4
+  to 355.2 ps), the four west ones 331.7 to 333.9 ps as before. The H-tree's
+  nets took 45.9 um of M5 and 261.4 um of M7 (route-top-13: 26.5 and 239.1
+  um). The placement differs from route-top-13 from global placement on,
+  since the timing views differ by up to 2 ps, and the router took another
+  path for the H-tree's east branches. The trees' figures sat 13.8 ps under
+  the 600 ps limit on route-top-13, and the partition pins were already up
+  to 25.2 ps over the top's 330 ps share (design review R4-1), so a detour
+  of the H-tree's wires is enough to miss.
