@@ -75,6 +75,16 @@ Figures name their run.
   late one, so its own early reading of those paths stays optimistic by up
   to 17.2 ps at SS; flat timing stands in for it there (pending row
   `partition_model_outputs`, a tool row).
+- Open: the base top rebuilt with those models, route-top-14 (trial, scripts
+  of 6d8a30a), misses on flat timing at SS: the latest register reads
+  600.2 ps against 600 ps and the skew 111.4 ps against 100 ps (route-top-13:
+  586.2 ps and 86.7 ps). Its placement differs from global placement on, and
+  the H-tree's east branches routed partly on M5, so the four east partition
+  pins read 363.9 to 369.2 ps (route-top-13: 351.4 to 355.2 ps). The tree
+  has too little margin for a detour of its own wires; the trunk's share
+  (design review R4-1) or the H-tree's layers must be held before the next
+  fresh-clone run. Its closing stage and final database pass the trunk
+  clearance measure (0 nets).
 
 Open items are in `signoff/pending`. Figures in the table name their run.
 
@@ -108,8 +118,10 @@ Open items are in `signoff/pending`. Figures in the table name their run.
 Release 1.0 is not declared. Neither fresh-clone run (release-run-1 at
 74c7471, release-run-2 at d45c0a9) passed every step, so `signoff run
 --release` was not run on either. Open items are the top ECO's routing (one
-M6 spacing, third attempt on trial) and a fresh-clone run of the top at a
-commit with the early partition models and the trunk clearance rule. The
+M6 spacing, third attempt on trial), the insertion delay and skew of the
+base top rebuilt with the early partition models (route-top-14: 600.2 ps and
+111.4 ps at SS on flat timing), and a fresh-clone run of the top at a commit
+with the early partition models and the trunk clearance rule. The
 next run takes about 5 h 20 min, must be started first in a session, and
 must have the machine to itself: a top detailed route takes about 22 GB of
 the 47 GB.
