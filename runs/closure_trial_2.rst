@@ -118,3 +118,25 @@ killed out of memory.
   the 600 ps limit on route-top-13, and the partition pins were already up
   to 25.2 ps over the top's 330 ps share (design review R4-1), so a detour
   of the H-tree's wires is enough to miss.
+
+eco-top-3 (not finished)
+------------------------
+
+The top ECO with the early partition models and the trunk clearance rule
+(scripts of d282986; later commits change nothing that the top ECO runs), on
+route-top-13 and eco-bank-4 with its views written again by the new views
+script, in a third build folder. Round 1 (hold seen with the early models):
+394 cells added and 336 resized (eco-top-2: 253 and 336), 1,310 nets routed
+again with 0 markers and 0 wires short of the trunk spacing, the rule then
+taken off all 1,310. Round 2: before it setup +11.8 ps, hold +3.9 ps at FF,
+12 slew misses; it added 52 cells, resized 28 and left one slew miss, and its
+148 nets were routing when the session ended. Its closing stage, fill and
+sign-off did not run.
+
+route-top-14 sign-off
+---------------------
+
+``signoff run signoff/fae_top.toml`` on route-top-14 (worktree of 6d8a30a) had
+passed 24 groups when this record was written, electrical and slack among
+them (hold at FF +9.0 ps on the sign-off reports); ir, routing and drc were
+still running. See the run table for the final line if it ended.

@@ -62,8 +62,11 @@ Figures name their run.
   (eco-top-1: 12). Since commit 6d8a30a the incremental routes give their
   new nets a rule that asks that spacing on M6 and M7, and measure their
   wires against the trunk after the route
-  (`flow/trunk_clearance.tcl`); the third attempt, eco-top-3, is in closure
-  trial 2.
+  (`flow/trunk_clearance.tcl`, and since d282986 the rule comes off the nets
+  after the route, since the next round's repair stopped on it). The third
+  attempt, eco-top-3, routed its first round with 0 markers and 0 wires short
+  of that spacing; its second round, closing stage and sign-off did not end
+  in the session (closure trial 2).
 - Closed on a trial, open until a fresh-clone run: the partition models'
   clock-to-output arcs. Since commit 486543a each corner has a late library
   and an early one (`*_min.lib`), with the arcs shifted so that the top's
