@@ -441,3 +441,27 @@ Area is cells and taps without SRAMs, in um2. Records are linked by name.
      - 0
      - 6,135.7
      - closure_trial_2
+
+   * - route-top-14
+     - fae_top
+     - 6d8a30a
+     - base top with the early partition models (trial); flat timing misses insertion delay 600.2 ps and skew 111.4 ps at SS; sign-off electrical and slack pass, ir, routing and drc still running at the record
+     - +15.4 (flat)
+     - 0.0
+     - +4.6 (flat, FF)
+     - 0
+     -
+     -
+     - closure_trial_2
+
+   * - eco-top-3
+     - fae_top
+     - d282986
+     - ECO trial on route-top-13 with the early models and the trunk clearance rule; round 1 routed (0 markers, 0 trunk spacings), round 2 routing at session end
+     -
+     -
+     -
+     - 0
+     -
+     -
+     - closure_trial_2
