@@ -136,7 +136,12 @@ sign-off did not run.
 route-top-14 sign-off
 ---------------------
 
-``signoff run signoff/fae_top.toml`` on route-top-14 (worktree of 6d8a30a) had
-passed 24 groups when this record was written, electrical and slack among
-them (hold at FF +9.0 ps on the sign-off reports); ir, routing and drc were
-still running. See the run table for the final line if it ended.
+``signoff run signoff/fae_top.toml`` on route-top-14 (worktree of 6d8a30a):
+28 passed, SIGNOFF FAIL on levels and record only. Setup +23.0 ps at SS,
+hold +9.0 ps at FF, electrical, routing (0 violations), DRC, LVS and IR
+(1.07%) pass; 37,688 cells placed, utilization 76.98%. levels failed because
+no sign-off run of the partition had been made in that build folder ("no run
+of its own has judged this GDS"), and record because the top's power then
+left out the partitions' own (15.3 mW against 248.5 mW recorded). Both come
+from the trial's folder, not from the design; a fresh-clone run signs off the
+partition first.

@@ -445,13 +445,13 @@ Area is cells and taps without SRAMs, in um2. Records are linked by name.
    * - route-top-14
      - fae_top
      - 6d8a30a
-     - base top with the early partition models (trial); flat timing misses insertion delay 600.2 ps and skew 111.4 ps at SS; sign-off electrical and slack pass, ir, routing and drc still running at the record
-     - +15.4 (flat)
+     - base top with the early partition models (trial); flat timing misses insertion delay 600.2 ps and skew 111.4 ps at SS; sign-off 28 passed, failed only levels and record (no partition run in the trial folder)
+     - +23.0
      - 0.0
-     - +4.6 (flat, FF)
+     - +9.0
      - 0
-     -
-     -
+     - 0
+     - 6,152.7
      - closure_trial_2
 
    * - eco-top-3

@@ -87,7 +87,9 @@ Figures name their run.
   has too little margin for a detour of its own wires; the trunk's share
   (design review R4-1) or the H-tree's layers must be held before the next
   fresh-clone run. Its closing stage and final database pass the trunk
-  clearance measure (0 nets).
+  clearance measure (0 nets), and its sign-off passes 28 checks (setup
+  +23.0 ps, hold +9.0 ps, routing and DRC clean), failing only levels and
+  record, because the trial's folder held no sign-off run of the partition.
 
 Open items are in `signoff/pending`. Figures in the table name their run.
 
