@@ -176,7 +176,8 @@ report-final: $(BUILD)/reports/6_final.done
 # steps on its own databases and the comparisons with the base.
 # Every step runs, also after a failed step, and the summary counts the failures.
 # SIGNOFF_RECORD=--record makes the sign-off runs write their figures to runs/signoff.csv,
-# after a change that moves them.
+# after a change that moves them; SIGNOFF_RECORD=--release applies the release bars to
+# each sign-off run instead, which then compares its figures with runs/signoff.csv.
 # The steps run side by side where one does not read another's results, at most
 # SIGNOFF_PARALLEL at a time: the whole chain in a row takes longer than a working day,
 # while the partition's sign-off and ECO can run while the top is built. Each step keeps
@@ -264,6 +265,8 @@ step_figures-eco-fae_bank = checks/design_figures.sh --revision eco fae_bank
 after_figures-eco-fae_bank = build-eco-fae_bank
 step_figures-eco-fae_top = checks/design_figures.sh --revision eco fae_top
 after_figures-eco-fae_top = build-eco-fae_top
+step_scan-shift-eco = checks/scan_shift.sh --revision eco --stage 6_final fae_bank fae_top
+after_scan-shift-eco = build-eco-fae_top
 
 # The order in which make starts the steps that are ready: the long chain to the top's
 # ECO sign-off first.
@@ -273,7 +276,7 @@ SIGNOFF_STEPS := build-fae_bank build-fae_top build-eco-fae_bank build-eco-fae_t
   floorplan-fae_bank floorplan-fae_top flat-timing flat-timing-fault clock-transition clock-transition-fault \
   scan-shift model-inputs model-inputs-fault model-inputs-eco handoff-eco-fae_bank handoff-eco-fae_top eco-count-fae_bank eco-count-fae_top eco-count-fault \
   eco-floorplan-fae_bank eco-floorplan-fae_top eco-floorplan-fault flat-timing-eco clock-transition-eco \
-  figures-eco-fae_bank figures-eco-fae_top
+  figures-eco-fae_bank figures-eco-fae_top scan-shift-eco
 
 define signoff_step
 $(SIGNOFF_DIR)/$(1).done: $(foreach step,$(after_$(1)),$(SIGNOFF_DIR)/$(step).done)

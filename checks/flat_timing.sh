@@ -45,6 +45,7 @@ export FLAT_TOP_NETLIST=${FLAT_TOP_NETLIST:-$builds/fae_top/6_final.v}
 export FLAT_TOP_SPEF=${FLAT_TOP_SPEF:-$builds/fae_top/6_final.spef}
 export FLAT_BANK_NETLIST=${FLAT_BANK_NETLIST:-$builds/fae_bank/6_final.v}
 export FLAT_BANK_SPEF=${FLAT_BANK_SPEF:-$builds/fae_bank/6_final.spef}
+export FLAT_BANK_VIEWS=${FLAT_BANK_VIEWS:-$builds/fae_bank/views}
 func_sdc=${FLAT_FUNC_SDC:-$constraints.func.sdc}
 shift_sdc=${FLAT_SHIFT_SDC:-$constraints.shift.sdc}
 root=${FLAT_OUT:-$root}

@@ -185,6 +185,63 @@ if {[llength $registers] == 0} {
     partition registers [format %.1f $bank_mean] ps ($bank_count)"
 }
 
+# PARTITION CLOCK PINS
+# Each partition's clock pin, read at the leaf pins that its clock net reaches inside the
+# partition, against the arrivals of that partition's registers and the latency that the
+# partition's timing model gives the top's tree (max_clock_tree_path on the clock pin of
+# the view at this corner).
+set model_file $::env(FLAT_BANK_VIEWS)/fae_bank_$corner.lib
+set model_latency {}
+if {[file readable $model_file]} {
+  set channel [open $model_file]
+  set text [read $channel]
+  close $channel
+  if {[regexp {pin\("?clk"?\) \{.*?timing_type : max_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([^"]*)"} \
+         $text -> value] && [regexp {time_unit\s*:\s*"?1(ps|ns)"?} $text -> unit]} {
+    set model_latency [expr {$value * ($unit eq "ns" ? 1000.0 : 1.0)}]
+  }
+}
+if {$model_latency eq ""} {
+  judge 0 partition_clock "no max_clock_tree_path on clk in $model_file"
+}
+foreach bank $banks {
+  set name [get_full_name $bank]
+  set pin_arrivals {}
+  set clock_pin [sta::find_pin $name/clk]
+  if {$clock_pin ne "NULL"} {
+    set others [$clock_pin connected_pin_iterator]
+    while {[$others has_next]} {
+      set pin [$others next]
+      if {![$pin is_leaf] || ![$pin is_load] || ![string match $name/* [get_full_name $pin]]} continue
+      set path [sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] rise max]
+      if {$path ne "NULL"} {
+        lappend pin_arrivals [sta::time_sta_ui [$path arrival]]
+      }
+    }
+    $others finish
+  }
+  set sum 0.0
+  set count 0
+  set latest 0.0
+  foreach register $registers {
+    lassign $register arrival register_name
+    if {![string match $name/* $register_name]} continue
+    set sum [expr {$sum + $arrival}]
+    incr count
+    set latest [expr {max($latest, $arrival)}]
+  }
+  if {[llength $pin_arrivals] == 0 || $count == 0} {
+    judge 0 partition_clock "$name: [llength $pin_arrivals] clock pin loads and $count registers with an arrival"
+    continue
+  }
+  set pin_arrival [tcl::mathfunc::max {*}$pin_arrivals]
+  set mean [expr {$sum / $count}]
+  set model_text [expr {$model_latency eq "" ? "none" : "[format %.1f $model_latency] ps"}]
+  puts $figures "info  partition_clock $mode $corner  $name pin [format %.1f $pin_arrival] ps\
+    ([llength $pin_arrivals] loads), registers [format %.1f [expr {$mean - $pin_arrival}]] ps (mean)\
+    and [format %.1f [expr {$latest - $pin_arrival}]] ps (latest) behind it, model $model_text"
+}
+
 if {[llength $memories] == 0} {
   puts $figures "info  sram_clock $mode $corner  no SRAM clock pin on clk"
 } else {

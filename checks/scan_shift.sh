@@ -3,6 +3,7 @@ cd "$(dirname "$0")/.." || exit 1
 root=build/checks/scan_shift
 fault=
 stage=3_place
+revision=base
 levels=()
 
 fail() {
@@ -14,11 +15,19 @@ while [ $# -gt 0 ]; do
   case $1 in
     --fault) fault=$2; shift 2 ;;
     --stage) stage=$2; shift 2 ;;
+    --revision) revision=$2; shift 2 ;;
     fae_bank|fae_top) levels+=("$1"); shift ;;
     *) fail "unknown argument $1" ;;
   esac
 done
 [ ${#levels[@]} -gt 0 ] || levels=(fae_bank fae_top)
+# The ECO revision's routed databases stand under build/eco; it keeps the base's chains,
+# whose order files stay with the base.
+case $revision in
+  base) odb_dir=build ;;
+  eco) odb_dir=build/eco; root=build/checks/scan_shift_eco ;;
+  *) fail "unknown revision $revision" ;;
+esac
 
 # TOOLS AND INPUTS
 for tool in openroad verilator python3 timeout make g++ sed; do
@@ -47,12 +56,12 @@ run_level() {
   local start=$SECONDS
   rm -rf "$work"
   mkdir -p "$work"
-  echo "scan_shift $level"
+  echo "scan_shift $level ($revision revision, $odb_dir/$level/$stage.odb)"
 
   # NETLISTS
   local chain_file=build/$level/3_1_scan_chains.txt
   [ -f "$chain_file" ] || fail "missing $chain_file"
-  write_netlist build/$level/$stage.odb "$work"
+  write_netlist $odb_dir/$level/$stage.odb "$work"
   local sources=("$work/netlist.v")
   local masters=("$work/masters.txt")
   local partition_chains= ts_chains= top_defines=()
@@ -60,7 +69,7 @@ run_level() {
     partition_chains=build/fae_bank/3_1_scan_chains.txt
     [ -f "$partition_chains" ] || fail "missing $partition_chains"
     grep -q '^fae_bank 8$' "$work/masters.txt" || fail "fae_top does not hold eight fae_bank"
-    write_netlist build/fae_bank/$stage.odb "$work/fae_bank"
+    write_netlist $odb_dir/fae_bank/$stage.odb "$work/fae_bank"
     sources=("$work/fae_bank/netlist.v" "${sources[@]}")
     masters+=("$work/fae_bank/masters.txt")
     ts_chains=106

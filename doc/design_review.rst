@@ -375,8 +375,20 @@ commit of the bench run that showed it.
        early at FF on flat timing, route-top-12 12.7 ps and 18.1 ps, so the
        offset overshoots; flat hold at FF +4.6 ps with 6 ps uncertainty.
        release-run-3 reads the spine 6.5 ps late at SS and 0.4 ps late at
-       FF against the partitions (flat hold at FF +3.5 ps); the offset's
-       cause is still not named
+       FF against the partitions (flat hold at FF +3.5 ps).
+       Passed since the flat timing script also reads each partition's clock
+       pin (on release-run-3's databases): the top's tree takes the model's
+       max_clock_tree_path (215.6 ps at SS, 136.3 ps at FF), the latest
+       register's path without the late derate, as the partition registers'
+       latency, while on flat timing they lie 192.8 ps (mean) and 230.0 ps
+       (latest) behind the pin at SS, 125.3 ps and 144.6 ps at FF. From the
+       tree stage (spine -26.4 ps at SS, -17.2 ps at FF against pin plus
+       model) to flat timing (+6.5 ps, +0.4 ps) the model's reading gives
+       22.8 ps at SS and 11.0 ps at FF, and the spine tree's growth from
+       estimated to extracted wires beyond the trunk's (pins +57.3 ps at SS,
+       +65.0 ps at FF; spine registers +67.5 ps, +71.5 ps) gives 10.2 ps and
+       6.5 ps. route-top-10 and route-top-12, whose databases are not kept,
+       can't be split the same way
 
    * - R4-4
      - The balance is struck at SS only, and the spine, lanes and SRAM branches shift
