@@ -631,9 +631,17 @@ tree stage, +34.7 ps on flat timing of route-top-9), so the spine aims 30 ps
 early. On flat timing it read 12.7 ps early at SS and 18.1 ps early at FF in
 route-top-12, and 6.5 ps late at SS and 0.4 ps late at FF in release-run-3,
 the first run with the clock-first route (mean of the top's registers
-against the partitions'); the cause of that change is not traced, and the
-30 ps aim is not retuned on it (design review R4-3). Flat hold at FF passes
-at +3.5 ps there.
+against the partitions'). Two causes make up the offset between the tree
+stage and flat timing on release-run-3's databases (design review R4-3).
+The partition's timing model gives the latest register's clock path without
+the late derate (max_clock_tree_path, 215.6 ps at SS, 136.3 ps at FF), which
+the tree takes as the partition registers' latency, while on flat timing
+their mean lies 192.8 ps behind the clock pin at SS (latest 230.0 ps) and
+125.3 ps at FF (latest 144.6 ps): 22.8 ps and 11.0 ps. The spine tree grows
+10.2 ps (SS) and 6.5 ps (FF) more than the trunk to the partition pins
+between the tree stage's estimated wires and the extracted route. The
+30 ps aim is not retuned on them, since the base's tree is frozen for the
+ECO; flat hold at FF passes at +3.5 ps there.
 
 Insertion delay budget
 ~~~~~~~~~~~~~~~~~~~~~~
