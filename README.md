@@ -178,11 +178,13 @@ ASAP7 kit under `$FLOW_HOME/platforms/asap7`, and Debian's `rumur` for
   reset, commit latency, floorplan and scan rules, and the partition models
   against the routed partition with `checks/model_inputs.sh`), then builds and signs off
   the ECO revision of both levels with the same checks on it (the partition's
-  ECO models against its ECO netlist too). The steps run
+  ECO models against its ECO netlist, and the scan shift on the ECO
+  databases, too). The steps run
   side by side where none reads another's results, at most four at a time
   (`SIGNOFF_PARALLEL`), each at its pinned thread count; the summary in
   `build/make-signoff/results` lists every step with its verdict and time.
   It takes hours and runs outside CI. With `SIGNOFF_RECORD=--record` the
   sign-off runs write their figures to `runs/signoff.csv`, after a change that
-  moves them.
+  moves them; with `SIGNOFF_RECORD=--release` each sign-off run applies the
+  release bars and compares its figures with `runs/signoff.csv`.
 - Models: `make model` (outside CI, needs `rumur`).
