@@ -66,7 +66,11 @@ if {[info exists hold_delay_cells]} { unset_dont_use [get_lib_cells $hold_delay_
 repair_timing -hold -hold_margin $hold_margin_ps
 if {[info exists hold_delay_cells]} { set_dont_use [get_lib_cells $hold_delay_cells] }
 detailed_placement
-optimize_mirroring
+# A level may leave out the mirroring pass here (cts_mirroring 0 in its settings), where
+# the pass breaks ties between cells in an order that differs from one run to the next.
+if {![info exists cts_mirroring] || $cts_mirroring} {
+  optimize_mirroring
+}
 check_placement -verbose
 
 # SUPPLIES

@@ -231,6 +231,14 @@ set clock_balance_passes 4
 
 set hold_margin_ps 5
 
+# The mirroring pass after the tree's repair gave three different databases in three
+# runs from one tree database at 8 threads (release-run-3, release-run-4 and a trial:
+# the time-sync trunk's repeaters clock_ts_trunk__1 and __2 and the hold buffer
+# hold33703 mirrored or not), and the global and detailed routes then differed too
+# (release-run-4 left one M3 spacing marker). The top's tree stage therefore leaves
+# its cells unmirrored; the placement stage's pass repeats exactly and stays.
+set cts_mirroring 0
+
 # VT SWAP
 # Closure by Vt swaps on the routed database (flow/vt_swap.tcl): cells on paths under
 # the setup margin take their SLVT twins, and a swap that leaves a hold path through the
