@@ -548,10 +548,15 @@ commit of the bench run that showed it.
      - Compare the partition pin arrivals of the trial and the release run at
        the pinned thread count.
      - ``scripts/clock_trunks.tcl`` on both runs
-     - open: the trial did not finish, so release-run-3 (partition pins
-       332.7 to 348.6 ps) is the first figure; the next fresh-clone run is
-       compared with it. The partition's databases of release-run-3 equal
-       those of earlier runs in every figure read
+     - failed in release-run-4, now open: the partition repeated byte for
+       byte (``6_final.odb`` and its views equal to release-run-3's, and
+       sign-off's record of 16 figures equal in both revisions), but the
+       top did not. Its tree repair stage's mirroring pass flipped two
+       time-sync trunk repeaters the other way, the global route moved, and
+       the detailed route left one M3 spacing marker (run record
+       release_run_4). The top's tree stage leaves out that pass since
+       commit 11e21ec, and six runs of the stage gave one database; the next
+       fresh-clone run is compared with route-top-16
 
    * - R5-7
      - The change has no routed figure behind it.

@@ -501,3 +501,15 @@ Area is cells and taps without SRAMs, in um2. Records are linked by name.
      - 0
      -
      - release_run_3
+
+   * - release-run-4
+     - both
+     - ca243b9
+     - make signoff from a fresh clone with the release bars: 18 passed, 18 failed; the partition in both revisions SIGNOFF PASS with every recorded figure equal to release-run-3's; the top's detailed route left 1 marker (M3 spacing) after its tree stage's mirroring pass flipped two repeaters, and every top step failed with it
+     - +6.5 (partition)
+     - 0.0
+     - +4.6
+     - 0
+     - 1 (top)
+     -
+     - release_run_4
