@@ -554,9 +554,15 @@ commit of the bench run that showed it.
        top did not. Its tree repair stage's mirroring pass flipped two
        time-sync trunk repeaters the other way, the global route moved, and
        the detailed route left one M3 spacing marker (run record
-       release_run_4). The top's tree stage leaves out that pass since
-       commit 11e21ec, and six runs of the stage gave one database; the next
-       fresh-clone run is compared with route-top-16
+       release_run_4). Without the pass (commit 11e21ec, route-top-16) the
+       stage gave one database in six runs, but the trunk's first step
+       missed the 80 ps clock transition (83.3 ps at SS); the tree's own
+       cells are now mirrored by a rule that repeats (three runs, one
+       database); their trial route-top-17 (run record top_route_16)
+       repeated through the detailed route but its routed repair stopped
+       on the M3 spacing marker of release-run-4, at a scan-enable net on
+       the clock band's edge, so the routed stages need a marker repair
+       before the next fresh-clone run
 
    * - R5-7
      - The change has no routed figure behind it.

@@ -56,6 +56,59 @@ if {[info exists hold_delay_cells]} { unset_dont_use [get_lib_cells $hold_delay_
 repair_timing -hold -hold_margin $hold_margin_ps
 if {[info exists hold_delay_cells]} { set_dont_use [get_lib_cells $hold_delay_cells] }
 
+# CLOCK CELL MIRRORING
+# In place of the mirroring pass: each clock tree cell (clock_*), in name order, takes the
+# mirror about its vertical axis where that shortens the half-perimeter of its nets, and
+# keeps its orientation on a tie, so that the result repeats.
+proc net_hpwl {net} {
+  set xs {}
+  set ys {}
+  foreach iterm [$net getITerms] {
+    set box [$iterm getBBox]
+    lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+    lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+  }
+  foreach bterm [$net getBTerms] {
+    set box [$bterm getBBox]
+    lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+    lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+  }
+  if {[llength $xs] < 2} { return 0 }
+  return [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+}
+
+proc mirror_clock_cells {block} {
+  set mirror {R0 MY MY R0 MX R180 R180 MX}
+  set cells [lsort [lmap inst [$block getInsts] {
+    expr {[string match clock_* [$inst getName]] && [$inst getPlacementStatus] eq "PLACED" ? [$inst getName] : [continue]}
+  }]]
+  set flipped 0
+  foreach name $cells {
+    set inst [$block findInst $name]
+    set nets {}
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} { lappend nets $net }
+    }
+    set before 0
+    foreach net $nets { incr before [net_hpwl $net] }
+    set orient [$inst getOrient]
+    set location [$inst getLocation]
+    set other [dict get $mirror $orient]
+    $inst setOrient $other
+    $inst setLocation {*}$location
+    set after 0
+    foreach net $nets { incr after [net_hpwl $net] }
+    if {$after < $before} {
+      incr flipped
+    } else {
+      $inst setOrient $orient
+      $inst setLocation {*}$location
+    }
+  }
+  puts "clock cell mirroring: $flipped of [llength $cells] clock tree cells mirrored"
+}
+
 # DETAILED PLACEMENT
 # Legalizing some 3,000 hold buffers moves cells by up to 13 um, which leaves a few ps
 # of setup and hold misses, so both are repaired once more and placed again.
@@ -70,6 +123,8 @@ detailed_placement
 # the pass breaks ties between cells in an order that differs from one run to the next.
 if {![info exists cts_mirroring] || $cts_mirroring} {
   optimize_mirroring
+} else {
+  mirror_clock_cells [ord::get_db_block]
 }
 check_placement -verbose
 

@@ -236,7 +236,10 @@ set hold_margin_ps 5
 # the time-sync trunk's repeaters clock_ts_trunk__1 and __2 and the hold buffer
 # hold33703 mirrored or not), and the global and detailed routes then differed too
 # (release-run-4 left one M3 spacing marker). The top's tree stage therefore leaves
-# its cells unmirrored; the placement stage's pass repeats exactly and stays.
+# out that pass and mirrors only the tree's own cells, by a rule that repeats
+# (mirror_clock_cells in flow/cts_repair.tcl): without any mirroring the trunk's first
+# step reached 83.3 ps of clock transition at SS (route-top-16). The placement stage's
+# pass repeats exactly and stays.
 set cts_mirroring 0
 
 # VT SWAP

@@ -23,51 +23,53 @@ The design is **not signed off**, and release 1.0 is not declared. The design
 is signed off only when one `make signoff` from a clean checkout with an empty
 build folder passes every step for both revisions at both levels.
 
-release-run-3 (a fresh clone of commit 4598e22, run record
-`runs/release_run_3.rst`) is the third such run and the closest: 35 of its
-36 steps passed, both revisions at both levels. The one failure is the top
-ECO's sign-off, whose every check passed but whose routing check failed on
-its own pending row (`fae_top-eco:routing`), which the run had emptied:
-sign-off requires a row under which nothing fails to be removed. The row
-is removed since commit 958b635, and on the databases that release-run-3
-built `signoff run --release` then gives SIGNOFF PASS for all four
-configurations (base and ECO, partition and top). The design is signed off
-only when a fresh-clone run at a commit without that row passes; that run is
-next.
-Figures name their run; route-bank-5, eco-bank-4, route-top-15 and
-eco-top-4 are the databases that release-run-3 built.
+- release-run-3 (a fresh clone of commit 4598e22, run record
+  `runs/release_run_3.rst`) passed 35 of 36 steps and failed only the top
+  ECO's sign-off, on a pending row that it had emptied; on its databases,
+  at commit 958b635, `signoff run --release` gives SIGNOFF PASS for all four
+  configurations. The table's figures are that run's unless a cell names
+  another.
+- release-run-4 (a fresh clone of commit ca243b9 with the release bars, run
+  record `runs/release_run_4.rst`) passed 18 steps and failed 18. The
+  partition repeated byte for byte and signed off in both revisions with
+  every recorded figure equal to release-run-3's. The top did not repeat:
+  its tree repair stage's mirroring pass breaks ties in an order that
+  changes from one process to the next, flipped two time-sync trunk
+  repeaters the other way, and the detailed route then left one M3 spacing
+  marker, so every step that reads the top failed.
+- route-top-16 (commit 11e21ec, the top's tree stage without the mirroring
+  pass; run record `runs/top_route_16.rst`) repeats, routes with 0 markers
+  and gives SIGNOFF PASS (setup +20.0 ps, hold +7.3 ps), flat timing clean
+  with 594.5 ps of insertion delay, but misses the specification's clock
+  transition at one pin: 83.3 ps at SS at `clock_trunk__3/A` against 80 ps
+  (`checks/clock_transition.sh` fails), since the trunk's and H-tree's
+  repeaters are no longer mirrored to face their nets.
+- The flow since then mirrors the tree's own cells by a rule that repeats
+  (`mirror_clock_cells` in `flow/cts_repair.tcl`: 97 of 104 tree cells in
+  release-run-3's orientation). Its trial, route-top-17 (same record),
+  repeated through the detailed route (0 markers) but its routed repair
+  stage stopped on one M3 spacing marker between VSS and a scan-enable net
+  at the clock band's north edge, the same marker as in release-run-4. So
+  the top's route is not yet robust: the routed stages need a repair of
+  the nets at a marker before they stop, which is next, before another
+  fresh-clone run.
 
-- Closed in release-run-3: the partition in both revisions (SIGNOFF PASS,
-  setup +6.5 ps and hold +4.6 ps; ECO setup +18.0 ps, hold +5.1 ps with the
-  10 ps uncertainty, utilization 52.92% against 53%, 1.46% of the instances
-  touched) and the base top (SIGNOFF PASS, 29 checks, setup +23.0 ps, hold
-  +6.3 ps). Flat timing at SS and FF in both modes is clean for both
-  revisions (base setup +15.2 ps, hold +3.5 ps at FF; ECO +15.4 ps, +3.2 ps
-  with the 10 ps uncertainty), with the insertion delay at 579.6 ps and the
-  skew at 81.7 ps at SS (limits 600 ps and 100 ps); every clock pin of both
-  levels and flat is at most 73.9 ps (limit 80 ps); design figures,
-  floorplan and scan rules, scan shift through all 12 partition and 107 top
-  chains, the partition models against the routed partition and its ECO,
-  the ECO instance counts and floorplan comparisons, four-state reset,
-  commit latency and the hand-off of both revisions pass.
-- The top ECO, eco-top-4: every sign-off check passes (setup +5.9 ps, hold
-  +5.2 ps at FF with the 10 ps uncertainty, worst data slew 85.4 ps against
-  90 ps, routing with 0 violations, 1,067 of 52,434 instances touched). Its
-  routing miss of earlier trials (one M6 spacing of 0.032 um to a clock
-  spine wire in eco-top-2) is closed by the third attempt: since commit
-  6d8a30a the incremental routes give their new nets a rule that asks the
-  kit's 0.072 um on M6 and M7 and measure their wires against the trunk
-  (`flow/trunk_clearance.tcl`), 0 wires short in eco-top-4.
-- The insertion delay, open after route-top-14 (a trial, 600.2 ps and
-  111.4 ps of skew, with the H-tree's east branches pushed out of the clock
-  band by the lanes), is closed by routing the trunk and H-tree ahead of
-  every other net (`flow/clock_first.tcl`, Clock band section of the
-  specification): the east partition pins are reached at 341.5 to 348.6 ps
-  instead of 363.9 to 369.2 ps.
+Closed, as far as release-run-3 and release-run-4 reach: the partition in
+both revisions (SIGNOFF PASS twice with equal figures: setup +6.5 ps and
+hold +4.6 ps; ECO setup +18.0 ps, hold +5.1 ps with the 10 ps uncertainty,
+utilization 52.92% against 53%, 1.46% of the instances touched); the base
+top and its ECO on route-top-15 (SIGNOFF PASS for both with `--release`;
+flat timing clean for both revisions; insertion delay 579.6 ps and skew
+81.7 ps at SS; every clock pin at most 73.9 ps). Open: a fresh-clone run
+that passes every step (pending row `clean_signoff`), the top's
+repeatability (design review R5-6), and the tool item below.
+
 - Tool item: sign-off reads one Liberty a corner for a partition, the late
   one, so its early reading of paths from partition outputs stays optimistic
   by up to 17.2 ps at SS; the flow reads early and late models, and flat
   timing stands in for sign-off there (pending row `partition_model_outputs`).
+  The row was tried again with signoff 1.6d: `[[macro]]` still takes one
+  Liberty file a corner, and a corner's `extra_lib` loads no early library.
 
 Open items are in `signoff/pending`. Figures in the table name their run.
 
@@ -91,7 +93,7 @@ Open items are in `signoff/pending`. Figures in the table name their run.
 | Static IR drop | 2% per rail in all | partition 0.37% (its share 0.7%); top 1.23% (its share 1.3%) | sign-off ir, release-run-3 | partition 0.37%, top 1.21% (release-run-3) |
 | Routing, DRC, LVS | clean | partition and top: routing, DRC and LVS pass in sign-off | release-run-3 | partition and top: routing (0 violations), DRC and LVS pass (release-run-3) |
 | Floorplan and scan rules | all rules | 35 of 35 partition, 37 of 37 top | `checks/floorplan_rules.tcl`, release-run-3 | 38 of 38 partition, 40 of 40 top (SRAMs, outline, pins equal the base's, release-run-3) |
-| Scan shift through every chain | all chains | 12 partition chains, 107 top chains | `checks/scan_shift.sh`, release-run-3 | not run: `make signoff` runs the scan shift on the base only |
+| Scan shift through every chain | all chains | 12 partition chains, 107 top chains | `checks/scan_shift.sh`, release-run-3 | 12 partition and 107 top chains on release-run-3's ECO databases (`checks/scan_shift.sh --revision eco`, commit 6565df6); `make signoff` runs it since that commit |
 | Mutants | 26 of 30, 14 of 20 in control | partition 30 of 30, 18 of 20 in control; top 29 of 30, 20 of 20; three survivors argued equivalent in doc/verification.rst | signoff mutants | same RTL |
 | Coverage | 90% lines and branches | passes at both levels | signoff coverage, release-run-3 | same RTL |
 | ECO instances touched | at most 4% per level | | | 555 of 37,888 (1.46%) partition, 1,067 of 52,434 (2.03%) top (release-run-3) |
@@ -100,13 +102,19 @@ Open items are in `signoff/pending`. Figures in the table name their run.
 
 Release 1.0 is not declared. No fresh-clone run has yet passed every step:
 release-run-1 (74c7471) failed 5 steps, release-run-2 (d45c0a9) lost the
-top's detailed route to the out-of-memory killer, and release-run-3
-(4598e22) failed one step, the top ECO's sign-off, on a pending row that it
-had emptied. Open items: that fresh-clone run at a commit without the row,
-and the tool row `partition_model_outputs`. A run takes about 4 h 15 min
-(release-run-3: 22:18 to 02:31), must be started first in a session, and
-must have the machine to itself: a top detailed route takes about 22 GB of
-the 47 GB, and a top sign-off about 17 GB.
+top's detailed route to the out-of-memory killer, release-run-3 (4598e22)
+failed one step on a pending row that it had emptied, and release-run-4
+(ca243b9) lost the top's detailed route to one marker after a mirroring
+pass that does not repeat. Open items: a marker repair in the top's routed
+stages (route-top-17, with the tree's own mirroring rule, stopped on the
+same marker as release-run-4), then a fresh-clone run; the top's
+repeatability (design review R5-6); and the tool row
+`partition_model_outputs`. `runs/signoff.csv` holds release-run-3's
+figures, so the next run takes `SIGNOFF_RECORD=--record` and
+`signoff run --release` on its databases afterwards. A run takes about 4 h
+15 min (release-run-3: 22:18 to 02:31), must be started first in a
+session, and must have the machine to itself: a top detailed route takes
+about 22 GB of the 47 GB, and a top sign-off about 17 GB.
 
 ## RTL freeze
 
