@@ -513,3 +513,27 @@ Area is cells and taps without SRAMs, in um2. Records are linked by name.
      - 1 (top)
      -
      - release_run_4
+
+   * - route-top-16
+     - fae_top
+     - 11e21ec
+     - top without the tree stage's mirroring pass: repeats (six tree databases equal, two global routes equal), 0 markers, SIGNOFF PASS (29 passed); flat timing clean, insertion delay 594.5 ps; clock transition fails at clock_trunk__3/A (83.3 ps at SS)
+     - +20.0
+     - 0.0
+     - +7.3
+     - 0
+     - 0
+     - 6,222.0
+     - top_route_16
+
+   * - route-top-17 (trial)
+     - fae_top
+     - c0117f6
+     - top with the tree's own cells mirrored by a repeatable rule: detailed route 0 markers; routed repair stopped on 1 M3 spacing marker (VSS against a scan-enable net at the clock band's north edge, as in release-run-4)
+     - -34.1 (global route, estimated)
+     -
+     - +3.0 (global route)
+     - 0
+     - 1
+     -
+     - top_route_16
