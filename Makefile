@@ -108,32 +108,53 @@ $(eval $(call openroad_stage,cts,cts_repair,4_cts,4_1_cts_tree.odb,\
 $(eval $(call openroad_stage,grt,global_route,5_1_grt,4_cts.odb,\
   $(SETTINGS):ROUTING $(SETTINGS):CLOCK\ ROUTING $(SETTINGS):REPAIR $(SETTINGS):CLOCK\ TREE $(SDC) \
   flow/clock_first.tcl flow/clock_first_route.tcl))
-$(eval $(call openroad_stage,route,detail_route,5_2_route,5_1_grt.odb,$(SETTINGS):ROUTING $(SETTINGS):CLOCK\ ROUTING \
+# A detailed route that leaves markers writes its database aside (NAME_markers.odb) and
+# exits with status 4. The signal nets of its markers then lose their wires and are
+# routed again in new sessions (scripts/route_attempts.sh). The level's own clock nets
+# are then compared with their own route (flow/clock_first_compare.tcl), and the nets
+# that differ are named in reports/NAME_clock_first.rpt.
+MARKER_ROUTE_ATTEMPTS := 3
+define routed_stage
+$(BUILD)/$(3).stamp: $(BUILD)/$(basename $(4)).stamp FORCE
+	@$(STAMP) $$@ $$< flow/$(2).tcl flow/asap7.tcl flow/marker_reroute.tcl flow/route_incremental.tcl \
+	  flow/trunk_clearance.tcl flow/clock_first_compare.tcl scripts/route_attempts.sh $(5) NUM_THREADS=$(NUM_THREADS)
+
+$(BUILD)/$(3).odb: $(BUILD)/$(3).stamp $(BUILD)/$(4)
+	$(RUN) $(BUILD)/logs/$(3).log $(OPENROAD) flow/$(2).tcl; status=$$$$?; \
+	if [ $$$$status -eq 4 ]; then \
+	  scripts/route_attempts.sh $(BUILD)/$(3)_start $(BUILD)/$(3) $(BUILD)/reports/$(3)_drc.rpt $(BUILD)/logs/$(3) \
+	    $(MARKER_ROUTE_ATTEMPTS) $(BUILD)/$(3)_markers || exit 1; \
+	elif [ $$$$status -ne 0 ]; then exit $$$$status; fi
+	COMPARE_ODB=$$@ COMPARE_REPORT=$(BUILD)/reports/$(3)_clock_first.rpt \
+	  $(RUN) $(BUILD)/logs/$(3)_clock_first.log $(OPENROAD) flow/clock_first_compare.tcl
+
+$(1): $(BUILD)/$(3).odb
+endef
+
+$(eval $(call routed_stage,route,detail_route,5_2_route,5_1_grt.odb,$(SETTINGS):ROUTING $(SETTINGS):CLOCK\ ROUTING \
   flow/clock_first.tcl flow/clock_first_detail.tcl))
-# The last setup, hold and slew misses are repaired against the extracted wires, and
-# only the nets of the cells that changed are routed again.
-$(eval $(call openroad_stage,route_repair,route_repair,5_3_repair,5_2_route.odb,\
-  $(SETTINGS):ROUTING $(SETTINGS):REPAIR $(SETTINGS):CLOCK\ TREE $(SDC) flow/extraction.tcl))
+# The last setup, hold and slew misses are repaired against the extracted wires. Every
+# signal net but the level's own clock nets is then routed again.
+$(eval $(call routed_stage,route_repair,route_repair,5_3_repair,5_2_route.odb,\
+  $(SETTINGS):ROUTING $(SETTINGS):REPAIR $(SETTINGS):CLOCK\ TREE $(SDC) flow/extraction.tcl flow/clock_first.tcl))
 # The last setup misses are closed by Vt swaps on the routed database, an ECO that
 # moves no wire (flow/vt_swap.tcl).
 $(eval $(call openroad_stage,vt_swap,vt_swap,5_4_vt_swap,5_3_repair.odb,$(SETTINGS):VT\ SWAP $(SDC) flow/extraction.tcl flow/extract_spef.tcl))
 # The last slew misses are closed by resizing their drivers or adding a repeater
 # (flow/close.tcl), and only the changed cells' nets are routed again
-# (flow/route_incremental.tcl). A route that stops on a pin without an access point
-# exits with status 3 after it has unrouted that pin's net, and runs again in a new session.
+# (flow/route_incremental.tcl). A route that stops on a pin without an access point, or
+# leaves markers, runs again in a new session with those nets unrouted
+# (scripts/route_attempts.sh).
 CLOSE_ROUTE_ATTEMPTS := 4
 $(BUILD)/5_5_close.stamp: $(BUILD)/5_4_vt_swap.stamp FORCE
-	@$(STAMP) $@ $< flow/close.tcl flow/route_incremental.tcl flow/trunk_clearance.tcl flow/asap7.tcl flow/extraction.tcl \
+	@$(STAMP) $@ $< flow/close.tcl flow/route_incremental.tcl flow/marker_reroute.tcl scripts/route_attempts.sh \
+	  flow/trunk_clearance.tcl flow/asap7.tcl flow/extraction.tcl \
 	  $(SETTINGS):CLOSING $(SETTINGS):ROUTING $(SETTINGS):CLOCK\ TREE $(SDC) NUM_THREADS=$(NUM_THREADS)
 
 $(BUILD)/5_5_close.odb: $(BUILD)/5_5_close.stamp $(BUILD)/5_4_vt_swap.odb
 	$(RUN) $(BUILD)/logs/5_5_close.log $(OPENROAD) flow/close.tcl
-	for attempt in $$(seq $(CLOSE_ROUTE_ATTEMPTS)); do \
-	  ROUTE_START=$(BUILD)/5_5_close_start ROUTE_RESULT=$(BUILD)/5_5_close ROUTE_DRC=$(BUILD)/reports/5_5_close_drc.rpt \
-	    $(RUN) $(BUILD)/logs/5_5_close_route_$$attempt.log $(OPENROAD) flow/route_incremental.tcl; status=$$?; \
-	  [ $$status -eq 3 ] || exit $$status; \
-	done; \
-	echo "detailed route still stopped after $(CLOSE_ROUTE_ATTEMPTS) attempts" >&2; exit 1
+	scripts/route_attempts.sh $(BUILD)/5_5_close_start $(BUILD)/5_5_close $(BUILD)/reports/5_5_close_drc.rpt \
+	  $(BUILD)/logs/5_5_close $(CLOSE_ROUTE_ATTEMPTS)
 
 close: $(BUILD)/5_5_close.odb
 $(eval $(call openroad_stage,final,final,6_final,5_5_close.odb,flow/extraction.tcl))

@@ -23,8 +23,8 @@ eco-partition:
 # ROUNDS
 # Each round repairs a routed database: the first the base's, against its extraction,
 # each later one the round before's, against the extraction of its new wires. A round's
-# route that stops on a pin without an access point exits with status 3 after it has
-# unrouted that pin's net in its start database, and runs again in a new session.
+# route that stops on a pin without an access point, or leaves markers, runs again in a
+# new session with those nets unrouted (scripts/route_attempts.sh).
 # The partition takes a third round, because each reroute detours some of the lane
 # register nets at the pin edge (route-bank-3: 21 slews over 90 ps after two rounds,
 # up to 130.8 ps at _34359_/A).
@@ -43,16 +43,13 @@ $(ECO_BUILD)/eco_$(1)_repair.odb: $(ECO_BUILD)/eco_$(1)_repair.stamp $(3)
 	ECO_ROUND=$(1) $(ECO_ENV) $(RUN) $(ECO_BUILD)/logs/eco_$(1)_repair.log $(OPENROAD) eco/repair.tcl
 
 $(ECO_BUILD)/eco_$(1)_route.stamp: $(ECO_BUILD)/eco_$(1)_repair.stamp FORCE
-	@$(STAMP) $$@ $$< flow/route_incremental.tcl flow/trunk_clearance.tcl flow/asap7.tcl $(ECO_SETTINGS) NUM_THREADS=$(ECO_THREADS)
+	@$(STAMP) $$@ $$< flow/route_incremental.tcl flow/marker_reroute.tcl scripts/route_attempts.sh flow/trunk_clearance.tcl \
+	  flow/asap7.tcl $(ECO_SETTINGS) NUM_THREADS=$(ECO_THREADS)
 
 $(ECO_BUILD)/eco_$(1)_route.odb: $(ECO_BUILD)/eco_$(1)_route.stamp $(ECO_BUILD)/eco_$(1)_repair.odb
 	cp $(ECO_BUILD)/eco_$(1)_repair.odb $(ECO_BUILD)/eco_$(1)_start.odb
-	for attempt in $$$$(seq $(ECO_ROUTE_ATTEMPTS)); do \
-	  ROUTE_START=$(ECO_BUILD)/eco_$(1)_start ROUTE_RESULT=$(ECO_BUILD)/eco_$(1)_route ROUTE_DRC=$(ECO_BUILD)/reports/eco_$(1)_route_drc.rpt \
-	    $(ECO_ENV) $(RUN) $(ECO_BUILD)/logs/eco_$(1)_route_$$$$attempt.log $(OPENROAD) flow/route_incremental.tcl; status=$$$$?; \
-	  [ $$$$status -eq 3 ] || exit $$$$status; \
-	done; \
-	echo "detailed route still stopped after $(ECO_ROUTE_ATTEMPTS) attempts" >&2; exit 1
+	$(ECO_ENV) scripts/route_attempts.sh $(ECO_BUILD)/eco_$(1)_start $(ECO_BUILD)/eco_$(1)_route \
+	  $(ECO_BUILD)/reports/eco_$(1)_route_drc.rpt $(ECO_BUILD)/logs/eco_$(1) $(ECO_ROUTE_ATTEMPTS)
 endef
 
 $(eval $(call eco_round,1,$(BUILD)/6_final.stamp,$(BUILD)/6_final.odb))
@@ -69,17 +66,14 @@ $(ECO_BUILD)/eco_%_route.spef: $(ECO_BUILD)/eco_%_route.odb
 # drivers or adding a repeater (flow/close.tcl), with only those nets routed again
 # (flow/route_incremental.tcl), as in the base's closing stage.
 $(ECO_BUILD)/eco_close.stamp: $(ECO_BUILD)/eco_$(ECO_LAST)_route.stamp FORCE
-	@$(STAMP) $@ $< flow/close.tcl flow/route_incremental.tcl flow/trunk_clearance.tcl flow/asap7.tcl flow/extraction.tcl \
+	@$(STAMP) $@ $< flow/close.tcl flow/route_incremental.tcl flow/marker_reroute.tcl scripts/route_attempts.sh \
+	  flow/trunk_clearance.tcl flow/asap7.tcl flow/extraction.tcl \
 	  $(ECO_SETTINGS) $(ECO_SDC) $(ECO_PARTITION) NUM_THREADS=$(ECO_THREADS)
 
 $(ECO_BUILD)/eco_close.odb: $(ECO_BUILD)/eco_close.stamp $(ECO_BUILD)/eco_$(ECO_LAST)_route.odb $(ECO_BUILD)/eco_$(ECO_LAST)_route.spef
 	ECO_ROUND=$(ECO_LAST) $(ECO_ENV) $(RUN) $(ECO_BUILD)/logs/eco_close.log $(OPENROAD) flow/close.tcl
-	for attempt in $$(seq $(ECO_ROUTE_ATTEMPTS)); do \
-	  ROUTE_START=$(ECO_BUILD)/eco_close_start ROUTE_RESULT=$(ECO_BUILD)/eco_close ROUTE_DRC=$(ECO_BUILD)/reports/eco_close_drc.rpt \
-	    $(ECO_ENV) $(RUN) $(ECO_BUILD)/logs/eco_close_route_$$attempt.log $(OPENROAD) flow/route_incremental.tcl; status=$$?; \
-	  [ $$status -eq 3 ] || exit $$status; \
-	done; \
-	echo "detailed route still stopped after $(ECO_ROUTE_ATTEMPTS) attempts" >&2; exit 1
+	$(ECO_ENV) scripts/route_attempts.sh $(ECO_BUILD)/eco_close_start $(ECO_BUILD)/eco_close \
+	  $(ECO_BUILD)/reports/eco_close_drc.rpt $(ECO_BUILD)/logs/eco_close $(ECO_ROUTE_ATTEMPTS)
 
 # FILL AND OUTPUTS
 $(ECO_BUILD)/6_final.stamp: $(ECO_BUILD)/eco_close.stamp FORCE

@@ -499,8 +499,9 @@ commit of the bench run that showed it.
        where it meets a marker, which undoes the fixed route silently.
      - moderate
      - Record the clock nets' wires after the clock-only route and compare
-       them after the full route, naming every rerouted net.
-     - detailed route stage log (clock wires compared)
+       them after the full route and after the routed repair, which keeps
+       them, naming every rerouted net.
+     - clock wire reports of the detailed route and routed repair stages
      - passed: release-run-3's route of the other nets rerouted 0 of the 20
        clock nets (the compare reports, it does not fail)
 

@@ -357,10 +357,12 @@ and stage 3 feeds the export port (``exp_valid`` and ``exp_data`` from flops,
 * Each bank's beats enter a 2-entry buffer in its stage. The stage returns one
   ``bex_credit`` per beat passed on, and a bank starts with two export
   credits.
-* Under saturation stage ``k`` serves upstream, bank ``k`` and bank ``k + 4``
-  in the ratio 2k : 1 : 1, so every bank gets one eighth of the stream. The
-  top's read responses at stage 0 are served whenever one waits, because they
-  are rare and must not starve.
+* Under saturation stage ``k`` (1 to 3) serves upstream, bank ``k`` and bank
+  ``k + 4`` in the ratio 2k : 1 : 1, and stage 0 serves the top's read
+  responses, bank 0 and bank 4 in the ratio 1 : 1 : 1. Every bank then gets
+  one eighth of the stream. With a read response waiting in every cycle, the
+  responses, bank 0 and bank 4 get one twelfth each, so configuration reads at
+  any rate never stop a drain.
 * Beats of one bank leave in the order the bank made them. Across banks the
   order is free.
 
@@ -418,8 +420,9 @@ Mark and drain
 ~~~~~~~~~~~~~~
 
 At a mark each bank waits for its pipeline to empty, its write buffer to drain
-into the old copy and its drain engine to go idle. If the drain was still
-busy, ``BANK_MARK_WAITS`` counts the mark once, and the queue stops behind it.
+into the old copy and its drain engine to go idle. If the drain is still busy
+once the pipeline is empty, ``BANK_MARK_WAITS`` counts the mark once, so a
+register read ahead of the mark never counts it. The queue stops behind it.
 The bank then swaps copies, stores the new ID with the new table and starts
 the drain of the old one.
 
@@ -740,6 +743,11 @@ the H-tree are therefore routed ahead of every other net
 - The detailed router routes the clock nets alone, and then every other net,
   while it keeps the clock wires: a net with wires is rerouted only at a
   marker beside it.
+- The routed repair stage routes every other net again and keeps the clock
+  wires too, unless the repair changed a cell on a clock net.
+- After each routed stage the flow compares the clock wires with their own
+  route and names every clock net that differs (``reports/5_2_route_clock_first.rpt``
+  and ``reports/5_3_repair_clock_first.rpt``).
 
 The spine tree and the time-sync trunk are routed with the signal nets.
 

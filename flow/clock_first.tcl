@@ -251,26 +251,51 @@ proc clock_first_detailed_route {args} {
   }
 }
 
-proc clock_first_record_wires {} {
-  set ::clock_first_wires {}
+# One line a clock net: its name and its wire as text, written after the clock nets' own
+# detailed route
+proc clock_first_save_wires {file} {
+  set channel [open $file w]
   foreach net [clock_first_nets [ord::get_db_block]] {
     if {[$net getWire] eq "NULL"} {
+      close $channel
       error "clock first: [$net getName] has no wire"
     }
-    dict set ::clock_first_wires [$net getName] [clock_first_wire $net]
+    puts $channel [list [$net getName] [clock_first_wire $net]]
   }
+  close $channel
 }
 
-# After the route of the other nets: the router may reroute a net with wires at a marker
-# beside it, and a clock net rerouted among the signal nets may leave the band again.
-proc clock_first_check_wires {} {
+# Any later route may reroute a net with wires at a marker beside it, and a clock net
+# rerouted among the signal nets may leave the band again. Each routed stage compares
+# the clock nets' wires with their own route and names the nets that differ.
+proc clock_first_compare_wires {file report} {
   set block [ord::get_db_block]
+  set channel [open $file]
+  set wires [dict create]
+  while {[gets $channel line] >= 0} {
+    if {[llength $line] != 2} {
+      close $channel
+      error "clock first: unparsed line in $file"
+    }
+    dict set wires {*}$line
+  }
+  close $channel
+  if {[dict size $wires] != [llength [clock_first_nets $block]]} {
+    error "clock first: $file holds [dict size $wires] clock nets, the database [llength [clock_first_nets $block]]"
+  }
   set changed {}
-  dict for {name wire} $::clock_first_wires {
-    if {[clock_first_wire [$block findNet $name]] ne $wire} {
+  dict for {name wire} $wires {
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [clock_first_wire $net] ne $wire} {
       lappend changed $name
     }
   }
-  puts "clock first: [llength $changed] of [dict size $::clock_first_wires] clock nets rerouted by the route of the other nets[expr {[llength $changed] ? ": $changed" : ""}]"
+  set channel [open $report w]
+  puts $channel "clock nets rerouted since their own route: [llength $changed] of [dict size $wires]"
+  foreach name $changed {
+    puts $channel $name
+  }
+  close $channel
+  puts "clock first: [llength $changed] of [dict size $wires] clock nets rerouted since their own route[expr {[llength $changed] ? ": $changed" : ""}]"
   return $changed
 }

@@ -11,7 +11,6 @@ if {[info exists clock_first_nets]} {
   source flow/clock_first.tcl
   exec openroad -no_init -no_splash -exit flow/clock_first_detail.tcl >@ stdout 2>@ stderr
   read_db $build/5_2_clock_first.odb
-  clock_first_record_wires
 } else {
   read_db $build/5_1_grt.odb
 }
@@ -23,14 +22,12 @@ detailed_route \
   -output_drc $reports/5_2_route_drc.rpt -output_maze $reports/5_2_route_maze.log \
   -droute_end_iter 64 -save_guide_updates -verbose 1
 
-# Unfixable markers would stall the rest, so the stage stops here with the report.
+# A route with markers is written aside and exits with status 4, so that the nets of its
+# markers are routed again in new sessions (scripts/route_attempts.sh).
 set markers [detailed_route_num_drvs]
 puts "detailed route markers: $markers"
-# A clock net rerouted here is reported, and flat timing judges its delay.
-if {[info exists clock_first_nets]} {
-  clock_first_check_wires
+if {$markers > 0} {
+  write_db $build/5_2_route_markers.odb
+  exit 4
 }
 write_db $build/5_2_route.odb
-if {$markers > 0} {
-  error "detailed route left $markers markers, see $reports/5_2_route_drc.rpt"
-}

@@ -114,7 +114,8 @@ if {[info exists clock_ndr_layers]} {
 }
 write_db $result.odb
 if {$markers > 0} {
-  error "detailed route left $markers markers, see $drc_report"
+  puts "detailed route left $markers markers, see $drc_report"
+  exit 4
 }
 if {[llength $clearance] > 0} {
   error "detailed route left [llength $clearance] wires closer to a trunk wire than the table asks"

@@ -26,6 +26,13 @@ set_dont_use [lsearch -all -inline -not $dont_use ICG*]
 set_thread_count $::env(NUM_THREADS)
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
+set clock_first_pins [dict create]
+if {[info exists clock_first_nets]} {
+  source flow/clock_first.tcl
+  foreach net [clock_first_nets $block] {
+    dict set clock_first_pins [$net getName] [clock_first_locations [list $net]]
+  }
+}
 
 # EXTRACTION
 # The routed wires are extracted once and read at both corners.
@@ -116,7 +123,9 @@ foreach inst $held {
 check_placement -verbose
 
 # Every signal net is routed again along its global route. Keeping the wires of the
-# unchanged nets left the router with broken nets around the changed cells.
+# unchanged nets left the router with broken nets around the changed cells. The level's
+# own clock nets keep the wires of their own route, as in the detailed route stage,
+# unless the repair changed a cell on them.
 set changed 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -128,8 +137,17 @@ foreach inst [$block getInsts] {
 puts "repair changed $changed cells"
 global_route -end_incremental -congestion_report_file $reports/5_3_congestion.rpt
 global_connect
+set clock_first_kept 0
 foreach net [$block getNets] {
   if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+  set name [$net getName]
+  if {[dict exists $clock_first_pins $name]} {
+    if {[dict get $clock_first_pins $name] eq [clock_first_locations [list $net]]} {
+      incr clock_first_kept
+      continue
+    }
+    puts "clock first: $name changed by the repair, routed again"
+  }
   set wire [$net getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
@@ -138,10 +156,17 @@ foreach net [$block getNets] {
 
 # DETAILED ROUTE
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_routing_layers
+if {[dict size $clock_first_pins]} {
+  puts "clock first: $clock_first_kept of [dict size $clock_first_pins] clock nets keep their wires"
+}
 detailed_route -output_drc $reports/5_3_repair_drc.rpt -droute_end_iter 64 -verbose 1
+
+# A route with markers is written aside and exits with status 4, so that the nets of its
+# markers are routed again in new sessions (scripts/route_attempts.sh).
 set markers [detailed_route_num_drvs]
 puts "detailed route markers: $markers"
-write_db $build/5_3_repair.odb
 if {$markers > 0} {
-  error "detailed route left $markers markers, see $reports/5_3_repair_drc.rpt"
+  write_db $build/5_3_repair_markers.odb
+  exit 4
 }
+write_db $build/5_3_repair.odb

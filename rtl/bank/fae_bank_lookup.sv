@@ -153,7 +153,9 @@ module fae_bank_lookup
   assign wb_drain_block = (head_access && head_table && !in_flight) ? match_wb : '0;
 
   // Mark waits, counted once per mark
-  assign mark_waited = head_valid && head_mark && !drain_idle && !mark_counted;
+  // A wait is counted only with the pipeline empty, because a register read ahead of the mark
+  // samples the counter in W.
+  assign mark_waited = head_valid && head_mark && pipe_empty && !drain_idle && !mark_counted;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

@@ -133,14 +133,13 @@ module fae_merge_stage
   // Slots 0 to 2k-1 prefer upstream, slot 2k the north bank and slot 2k+1 the south bank. The
   // search starts at the slot after the last grant and takes the first slot whose source waits,
   // so under saturation the shares are 2k : 1 : 1. At column 0 the upstream is the top's read
-  // responses, which are rare and go first.
-  localparam int UP_SLOTS = 2 * COLUMN;
+  // responses, which take one slot, so a steady stream of reads cannot starve banks 0 and 4.
+  localparam int UP_SLOTS = (COLUMN == 0) ? 1 : 2 * COLUMN;
   localparam int SLOTS = UP_SLOTS + 2;
 
   logic       up_ready_source;
   logic       north_ready_source;
   logic       south_ready_source;
-  logic       response_first;
   logic [2:0] pointer;
   logic [2:0] chosen;
   logic       found;
@@ -148,7 +147,6 @@ module fae_merge_stage
   assign up_ready_source = up_head_valid;
   assign north_ready_source = north_head_valid && !north_held;
   assign south_ready_source = south_head_valid && !south_held;
-  assign response_first = COLUMN == 0 && up_ready_source;
 
   always_comb begin
     logic [3:0] slot;
@@ -177,14 +175,14 @@ module fae_merge_stage
     end
   end
 
-  assign grant_up = down_ready && (response_first || (found && int'(chosen) < UP_SLOTS));
-  assign grant_north = down_ready && !response_first && found && chosen == 3'(UP_SLOTS);
-  assign grant_south = down_ready && !response_first && found && chosen == 3'(UP_SLOTS + 1);
+  assign grant_up = down_ready && found && int'(chosen) < UP_SLOTS;
+  assign grant_north = down_ready && found && chosen == 3'(UP_SLOTS);
+  assign grant_south = down_ready && found && chosen == 3'(UP_SLOTS + 1);
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       pointer <= 3'd0;
-    end else if (down_ready && found && !response_first) begin
+    end else if (down_ready && found) begin
       pointer <= (chosen == 3'(SLOTS - 1)) ? 3'd0 : chosen + 3'd1;
     end
   end
