@@ -246,9 +246,9 @@ commit of the bench run that showed it.
      - A tick merges into a pending end. If the merged flag went with the next
        interval-end beat sent, it would mark a table that held one interval.
      - minor
-     - The flag travels with the next mark inserted, is stored with the table
-       that mark closes, and is reported only in that table's bank-done and
-       interval-end beats.
+     - The merged ticks travel with the next end that the time-sync side
+       sends. Its mark stores the flag with the table that it closes, and the
+       flag is reported only in that table's bank-done and interval-end beats.
      - ``+test=intervals`` (three ticks closer than a drain)
      - passed, 3f9b09e
 

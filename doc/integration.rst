@@ -309,7 +309,7 @@ interface specification, section Resets.
      - returns the time-sync side to idle, while the core keeps running.
        Ticks from the third ``ts_clk`` edge with ``ts_rst_n`` low are lost,
        as are merged ticks not yet sent to the core.
-     - A tick from the second ``ts_clk`` edge with ``ts_rst_n`` high is
+     - A tick from the third ``ts_clk`` edge with ``ts_rst_n`` high is
        delivered. No interval end reaches the core that no tick started.
 
 The partitions' ``rst_n`` is the top's distributed core reset, so it is no

@@ -261,7 +261,8 @@ Export beats
    * - 183:181
      - type
    * - 180
-     - merged: the table held more than one interval (interval end only)
+     - merged: the end that closed the table carried merged ticks (interval
+       end only)
    * - 179
      - ID unknown: the beat's table was opened before the first interval end after ``rst_n``
    * - 178:176
@@ -320,9 +321,9 @@ Registers
 ---------
 
 Registers are 32 bits wide and are reached by configuration writes and reads on
-the record stream. A write to a read-only or unused address is ignored. A read
-of an unused address returns zero. Counters saturate at all ones and are
-cleared only by ``rst_n``.
+the record stream. A write to a read-only or unused address is ignored. Bits
+above a register's width are ignored on a write and read as zero. Counters
+saturate at all ones and are cleared only by ``rst_n``.
 
 .. list-table::
    :header-rows: 1
@@ -376,7 +377,8 @@ cleared only by ``rst_n``.
      - ``MERGED_TICKS``
      - RO
      - 0
-     - Ticks merged into a pending interval end
+     - Merged ticks carried by each interval end, at most 255 per end, added
+       when the end's mark is inserted
    * - 0x0013
      - ``INTERVAL_ENDS``
      - RO
@@ -416,7 +418,10 @@ cleared only by ``rst_n``.
 A read of a top register is answered by the top. A read of an address in a
 bank's page (0x1000 + 16b to 0x100F + 16b) travels to bank ``b`` as an
 access, in stream order with its updates, and is answered from that bank's
-export queue with bank ``b`` in the beat, data zero for an unused index.
+export queue with bank ``b`` in the beat, data zero for an unused index. A read
+of any other address is answered by the top with zero. ``BANK_DRAINED`` counts a
+beat when the bank queues it, so a read returns the bank's aggregate beats that
+leave ahead of its response.
 
 Partition ports
 ---------------
@@ -476,7 +481,7 @@ partitions, and each partition takes the lanes whose bank field equals its
      - ID of the interval that the mark opens
    * - ``upd_mark_merged``
      - in
-     - The table that the mark closes held more than one interval
+     - Merged flag of the table that the mark closes
    * - ``upd_credit``
      - out
      - One pulse per entry dequeued from the input queue
@@ -508,8 +513,9 @@ A bank starts with no ``upd_credit`` owed. After its reset it clears both
 table copies and then sends eight credit pulses in eight consecutive cycles.
 It starts with two export credits, and sends a beat on ``bex_*`` only while it
 holds one. A bank-done beat (type 6) carries the drained table's ID, ID
-unknown flag and merged flag, and comes after that table's last aggregate
-beat from the bank.
+unknown flag and merged flag and the bank's own number in its bank field, and
+comes after that table's last aggregate beat from the bank. Its other fields
+are free.
 
 Outcomes where requests meet
 ----------------------------
@@ -529,6 +535,8 @@ The cases below follow from that and from the bank pipeline.
        CAM entry. No allocation overwrites another.
    * - Two free ways for a new key
      - Way ``p`` is taken, where ``p`` is the parity of the 48 key bits.
+   * - New key, set full
+     - A new key takes the lowest free CAM entry.
    * - New key, set full, CAM full
      - The update is spilled as a type 2 beat with its own counts. Later
        updates of that key in the interval spill too, each with its own
@@ -554,7 +562,10 @@ The cases below follow from that and from the bank pipeline.
      - The order is free.
    * - Interval mark with accesses in flight
      - Accesses ahead of the mark update the closing table, accesses behind
-       it the new one.
+       it the new one. A mark goes in behind every record accepted before the
+       ``ts_clk`` edge that samples its tick, except up to two still in the
+       ingress skid buffer, and ahead of every record accepted more than 3
+       ``clk`` cycles after that edge.
    * - Query right behind an interval mark
      - Reads the new table. Updates ahead of the mark are reported by the
        closing table's drain.
@@ -562,9 +573,11 @@ The cases below follow from that and from the bank pipeline.
      - The mark waits at the bank, ``BANK_MARK_WAITS`` counts it, and the
        bank's queue stops behind it.
    * - Tick while an interval end is pending
-     - Merged. The pending end keeps its ID, ``MERGED_TICKS`` counts the
-       tick, and the next mark inserted after it carries the merged flag into
-       the interval-end beat of the table that it closes.
+     - Merged. The pending end keeps its ID, and the tick is carried by the
+       next end that the time-sync side sends. When that end's mark is
+       inserted, ``MERGED_TICKS`` adds the ticks that it carries (at most 255
+       per end), and the mark sets the merged flag of the table that it
+       closes.
    * - Export beats of one bank
      - Leave in the order the bank made them. Across banks the order is free.
    * - Drained table against its interval-end beat
@@ -572,14 +585,20 @@ The cases below follow from that and from the bank pipeline.
        bank. Spills and responses of the new table may pass it.
 
 An interval end is pending from the tick until its mark has been inserted and
-the drain started by the mark before it has sent its interval-end beat.
+the drain started by the mark before it has sent its interval-end beat. While
+the handshake settles, a tick up to 7 ``ts_clk`` cycles after an end's mark is
+inserted, or up to 4 after the interval-end beat that ends a pending end, may
+be merged as well, and a later tick is delivered. When the crossbar has room
+for it, the mark goes in at most 5 ``clk`` cycles after its tick, so that
+window closes 7 ``ts_clk`` cycles after the delivered tick.
 
 Resets
 ------
 
 ``rst_n`` alone clears every ``clk`` flip-flop and both tables, while the
-time-sync side stays up. Counting from the first rising edge of ``clk`` at
-which ``rst_n`` is low (edge 1):
+time-sync side stays up. ``rst_n`` low at one rising edge of ``clk`` is a full
+reset. Counting from the first rising edge of ``clk`` at which ``rst_n`` is
+low (edge 1):
 
 * ``rec_ready`` and ``exp_valid`` are low after edge 3. Transfers at edges 1
   to 3 complete normally and are then lost with the rest of the core state.
@@ -592,7 +611,12 @@ which ``rst_n`` is low (edge 1):
   flag. The first table's drain and interval-end beat carry it too.
 * An interval end whose request is still up when the tables are clear is
   delivered after the reset, and closes the table opened by the reset. An end
-  that the core had acknowledged before the reset is lost with the core state.
+  that the core had acknowledged before the reset is lost with the core state,
+  unless the time-sync side had not yet seen the acknowledge. Its request is
+  then still up, and the end is delivered again after the reset.
+* Ticks merged on the time-sync side before the reset stay there. The next end
+  that it sends carries them into ``MERGED_TICKS`` and sets the merged flag of
+  the table that it closes, the first table after the reset included.
 
 ``ts_rst_n`` alone returns the time-sync side to idle and leaves the core
 running. Counting ``ts_clk`` edges from the first at which ``ts_rst_n`` is low
@@ -600,5 +624,7 @@ running. Counting ``ts_clk`` edges from the first at which ``ts_rst_n`` is low
 until the second edge at which ``ts_rst_n`` is high again are lost, and a tick
 at any later edge is delivered. An end whose request the core has not seen
 by edge 3 may be lost, and ticks merged but not yet sent to the core are lost
-and not counted. No interval end reaches the core that no tick started, and an
-end that the core had already seen is delivered with its ID.
+and not counted. The table that they fell in closes without the merged flag,
+unless later ticks are merged into it. No interval end reaches the core that
+no tick started, and an end that the core had already seen is delivered with
+its ID.

@@ -101,7 +101,7 @@ flow order from west to east:
 
 The partition ``fae_bank`` contains:
 
-* Input queue. 8 entries, up to four lane entries and one mark written per
+* Input queue. 8 entries, up to four lane entries or one mark written per
   cycle, one dequeue per cycle, one ``upd_credit`` pulse per dequeue.
 * Lookup. Reads both ways of the accumulating copy at the set, unless the key
   is already in flight or in the write buffer. Compares against the ways, the
@@ -546,8 +546,9 @@ A ``rst_n`` alone leaves the ``ts_clk`` side running. The core's acknowledge
 is cleared, and a request that is still up after the reset is accepted once
 the tables are clear, so that end is delivered and closes the first table. An
 end that the core had acknowledged before the reset is lost with the core
-state. Until the first interval end after the reset, beats carry the ID
-unknown flag.
+state, unless the time-sync side had not yet seen the acknowledge. Its request
+is then still up, and the end is delivered again after the reset. Until the
+first interval end after the reset, beats carry the ID unknown flag.
 
 Time-sync reset
 ~~~~~~~~~~~~~~~
@@ -557,9 +558,10 @@ Counting ``ts_clk`` edges from the first at which ``ts_rst_n`` is low, a tick
 at edge 1 or 2 may still raise a request, and the ``ts_clk`` logic is in reset
 from edge 3. The reset clears the request and the merged accumulator and
 returns the side to idle. Ticks merged but not yet sent are lost and are not
-counted. After release the side needs the second edge with
-``ts_rst_n`` high before it takes a tick, and it raises a new request only
-when the synchronized acknowledge is low. No end reaches the core that no tick
+counted, and the table that they fell in closes without the merged flag unless
+later ticks are merged into it. After release the side takes a tick from the
+third edge with ``ts_rst_n`` high, and it raises a new request only when the
+synchronized acknowledge is low. No end reaches the core that no tick
 started, and an end that the core has captured is delivered with its ID. The
 contract is given in the interface specification, section Resets.
 
