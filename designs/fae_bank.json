@@ -62,10 +62,10 @@
       "+test=backpressure",
       "+test=intervals",
       "+test=spill",
-      "+test=query",
+      "+test=query,mark_wait_order",
       "+test=config",
       "+test=alloc",
-      "+test=drops",
+      "+test=drops,read_starve",
       "+test=mixed"
     ]
   },

@@ -94,6 +94,9 @@ module fae_tb;
   int           fair_beats [8];
   int           fair_total = 0;
   int           fair_idle = 0;
+  int           fair_responses = 0;
+  int           own_read_bank [int];    // reads checked by the test itself, by tag
+  logic [255:0] own_responses [$];
 
   // RANDOM NUMBERS
   function automatic logic [31:0] random32();
@@ -137,7 +140,7 @@ module fae_tb;
     if (rec_valid && rec_ready && reset_edges != 0 && reset_edges < 4) begin
       transfers++;
     end else if (rec_valid && rec_ready && !clearing) begin
-      sb.accept(rec_data);
+      if (!(rec_data[255:252] == 4'h3 && own_read_bank.exists(int'(rec_data[239:224])))) sb.accept(rec_data);
       transfers++;
       last_transfer = cycle;
       if (transfers == watch_count) watch_cycle = cycle;
@@ -148,7 +151,10 @@ module fae_tb;
       if (stalled && (!exp_valid || exp_data != stalled_data))
         bench_error($sformatf("export beat %h changed to %b/%h while stalled", stalled_data, exp_valid, exp_data));
       if (exp_valid && exp_ready) begin
-        sb.observe(exp_data);
+        if (exp_data[183:181] == 3'd4 && own_read_bank.exists(int'(exp_data[143:128])))
+          own_responses.push_back(exp_data);
+        else
+          sb.observe(exp_data);
         if (case_logging) case_seen.push_back(exp_data);
       end
       if (fair_window && exp_ready) begin
@@ -158,6 +164,7 @@ module fae_tb;
         end else begin
           fair_idle++;
         end
+        if (exp_valid && exp_data[183:181] == 3'd4) fair_responses++;
       end
       stalled = exp_valid && !exp_ready;
       stalled_data = exp_data;
@@ -1197,6 +1204,213 @@ module fae_tb;
     valid_percent = 100;
   endtask
 
+  // TEST: MARK WAITS AGAINST READS AHEAD OF THE MARK
+  // A second mark comes 16 ts_clk cycles after the first, while the first
+  // mark's drain runs, in the middle of back-to-back BANK_MARK_WAITS reads of
+  // every bank. A response carries the ID of the table that was accumulating
+  // at its bank, so the ID tells on which side of the second mark the read
+  // went: a read ahead of it must not count it. The reads start 0 to 3 cycles
+  // later from round to round, with the bank order rotated, and the last round
+  // holds the export stream so that the mark queues right behind a read in
+  // every bank.
+  localparam int ORDER_ROUNDS  = 5;
+  localparam int ORDER_RECORDS = 1200;
+  localparam int ORDER_READS   = 96;
+  localparam int ORDER_LEAD    = 48;
+
+  task automatic wait_marks_done();
+    int guard;
+    guard = 0;
+    while (sb.marks_open() != 0) begin
+      @(posedge clk);
+      guard++;
+      if (guard == 50000) begin
+        bench_error("interval end does not come");
+        sb.report_open();
+        break;
+      end
+    end
+  endtask
+
+  task automatic own_read(logic [15:0] address, int bank);
+    logic [15:0] tag;
+    tag = take_tag();
+    own_read_bank[int'(tag)] = bank;
+    send(read_beat(address, tag));
+  endtask
+
+  task automatic test_mark_wait_order();
+    logic [31:0] first;
+    logic [31:0] second;
+    logic [31:0] waits [BANKS];
+    for (int round = 0; round < ORDER_ROUNDS; round++) begin
+      int gap;
+      bit hold;
+      gap = round % 4;
+      hold = round == ORDER_ROUNDS - 1;
+      case_name($sformatf("mark_wait_order round %0d, gap %0d%s", round, gap, hold ? ", export held" : ""));
+      for (int b = 0; b < BANKS; b++) read_register(16'h1004 + 16'(16 * b), waits[b]);
+      quiet();
+      for (int n = 0; n < ORDER_RECORDS; n++) send(fresh_record());
+
+      // first mark with every drain idle
+      drain_sends();
+      settle();
+      wait_marks_done();
+      first = take_interval();
+      sb.note_tick(first);
+      drive_tick(first);
+      sb.mark_known(first, 0);
+      if (hold) ready_mode = READY_LOW;
+
+      // second mark inside the reads
+      second = take_interval();
+      own_read_bank.delete();
+      own_responses.delete();
+      fork
+        begin
+          repeat (14) @(negedge ts_clk);
+          sb.note_tick(second);
+          drive_tick(second);
+        end
+        begin
+          wait_cycles(96 - ORDER_LEAD + gap);    // the tick rises 96 cycles on
+          for (int n = 0; n < ORDER_READS; n++) begin
+            int bank;
+            bank = (n + 3 * round) % BANKS;
+            own_read(16'h1004 + 16'(16 * bank), bank);
+          end
+        end
+      join
+      sb.mark_known(second, 0, 1);
+      if (hold) begin
+        wait_cycles(300);
+        ready_mode = READY_ALWAYS;
+      end
+      quiet();
+      check_mark_waits(first, second, waits);
+    end
+    read_all_registers();
+  endtask
+
+  // Responses of one bank leave in stream order, so after the first one of
+  // the new table every later one must be of the new table too.
+  task automatic check_mark_waits(logic [31:0] first, logic [31:0] second, logic [31:0] waits [BANKS]);
+    int guard;
+    int ahead [BANKS];
+    int behind [BANKS];
+    logic [255:0] beat;
+    int tag;
+    int bank;
+    logic [31:0] interval;
+    logic [31:0] expected;
+    guard = 0;
+    while (own_responses.size() < own_read_bank.num() && guard < 20000) begin
+      @(posedge clk);
+      guard++;
+    end
+    if (own_responses.size() != own_read_bank.num())
+      bench_error($sformatf("%0d of %0d BANK_MARK_WAITS reads answered", own_responses.size(), own_read_bank.num()));
+    foreach (ahead[b]) begin
+      ahead[b] = 0;
+      behind[b] = 0;
+    end
+    foreach (own_responses[i]) begin
+      beat = own_responses[i];
+      tag = int'(beat[143:128]);
+      bank = own_read_bank[tag];
+      interval = beat[175:144];
+      if (beat[255:184] != 0 || beat[183:181] != 3'd4 || beat[180:179] != 0 || int'(beat[178:176]) != bank ||
+          beat[127:48] != 0 || beat[47:32] != 16'h1004 + 16'(16 * bank))
+        bench_error($sformatf("response %h to the BANK_MARK_WAITS read of bank %0d", beat, bank));
+      if (interval == first) begin
+        expected = waits[bank];
+        if (behind[bank] != 0)
+          bench_error($sformatf("bank %0d read tag %h answered from table %h after a read behind the mark of %h",
+                                bank, tag, first, second));
+        ahead[bank]++;
+      end else if (interval == second) begin
+        expected = waits[bank] + 1;
+        behind[bank]++;
+      end else begin
+        bench_error($sformatf("bank %0d read tag %h answered from table %h, neither %h nor %h",
+                              bank, tag, interval, first, second));
+        expected = beat[31:0];
+      end
+      if (beat[31:0] != expected)
+        bench_error($sformatf("BANK_MARK_WAITS of bank %0d is %0d for read tag %h of table %h, expected %0d (%s the mark of %h)",
+                              bank, beat[31:0], tag, interval, expected, interval == first ? "ahead of" : "behind", second));
+    end
+    $display("reads ahead of and behind the mark of %h: %0d/%0d %0d/%0d %0d/%0d %0d/%0d %0d/%0d %0d/%0d %0d/%0d %0d/%0d",
+             second, ahead[0], behind[0], ahead[1], behind[1], ahead[2], behind[2], ahead[3], behind[3],
+             ahead[4], behind[4], ahead[5], behind[5], ahead[6], behind[6], ahead[7], behind[7]);
+    own_read_bank.delete();
+    own_responses.delete();
+  endtask
+
+  // TEST: TOP READS AGAINST A DRAIN
+  // Back-to-back top reads while a full table drains. Their responses enter
+  // stage 0 beside banks 0 and 4 and may take a slot there, which leaves each
+  // of those banks 1/12 of the stream under saturation. Every bank must get at
+  // least half its equal share of 1/8, that is 1/16 of the aggregate beats
+  // between the first read and the last response or the interval end, and
+  // that window must hold at least a quarter of a full table (1,040 beats).
+  // Responses take at most a third of the stream (one slot of three once only
+  // banks 0 and 4 are left), so the aggregates left at the first read go out
+  // at two thirds of a beat a cycle or better, and the interval end must come
+  // within 3/2 of their count plus 200 cycles.
+  localparam int STARVE_RECORDS = 2200;
+  localparam int STARVE_READS   = 3000;
+  localparam int STARVE_SHARE   = 16;
+  localparam int STARVE_WINDOW  = 1040;
+  localparam int STARVE_MARGIN  = 200;
+
+  task automatic test_read_starve();
+    longint start;
+    longint bound;
+    int ends;
+    int left;
+    int guard;
+    for (int n = 0; n < STARVE_RECORDS; n++) send(fresh_record());
+    quiet();
+    tick_known(take_interval());
+    ends = sb.ends_matched;
+    wait_cycles(140);
+
+    foreach (fair_beats[b]) fair_beats[b] = 0;
+    fair_total = 0;
+    fair_idle = 0;
+    fair_responses = 0;
+    for (int n = 0; n < STARVE_READS; n++) send(read_beat(16'(n % 20), take_tag()));
+    left = 0;
+    for (int b = 0; b < BANKS; b++) left += sb.exp_agg[b].size();
+    bound = longint'(left) * 3 / 2 + STARVE_MARGIN;
+    start = cycle;
+    fair_window = 1'b1;
+    guard = 0;
+    while (fair_responses < STARVE_READS && sb.ends_matched == ends && guard < 100000) begin
+      @(posedge clk);
+      guard++;
+    end
+    fair_window = 1'b0;
+    $display("%0d aggregates left at the first read; over %0d cycles %0d responses and %0d aggregates: %0d %0d %0d %0d %0d %0d %0d %0d",
+             left, cycle - start, fair_responses, fair_total, fair_beats[0], fair_beats[1], fair_beats[2],
+             fair_beats[3], fair_beats[4], fair_beats[5], fair_beats[6], fair_beats[7]);
+    if (fair_total < STARVE_WINDOW)
+      bench_error($sformatf("%0d aggregate beats while the reads ran, expected at least %0d", fair_total, STARVE_WINDOW));
+    foreach (fair_beats[b])
+      if (fair_beats[b] * STARVE_SHARE < fair_total)
+        bench_error($sformatf("bank %0d has %0d of %0d aggregate beats while top reads ran, expected at least 1/%0d",
+                              b, fair_beats[b], fair_total, STARVE_SHARE));
+
+    while (sb.ends_matched == ends && cycle - start <= bound + 20000) @(posedge clk);
+    $display("interval end %0d cycles after the first read, bound %0d", cycle - start, bound);
+    if (cycle - start > bound)
+      bench_error($sformatf("interval end %0d cycles after the first read, over the bound of %0d", cycle - start, bound));
+    quiet();
+    read_all_registers();
+  endtask
+
   // TESTS FROM CASE FILES
   localparam int CASE_LINES = 16384;
 
@@ -1333,16 +1547,7 @@ module fae_tb;
   endtask
 
   // TEST SELECTION
-  initial begin
-    string test;
-    int seed;
-    if (!$value$plusargs("test=%s", test)) test = "workload";
-    if ($value$plusargs("seed=%d", seed)) random_state ^= 64'(seed) * 64'h2545f4914f6cdd1d;
-    void'($value$plusargs("max_errors=%d", max_errors));
-    sb.verbose = $test$plusargs("verbose");
-    for (int n = 0; n < test.len(); n++) random_state = random_state * 64'd31 + 64'(test[n]);
-    if (random_state == 0) random_state = 1;
-    power_on();
+  task automatic run_test(string test);
     case (test)
       "workload":     test_workload();
       "reset_core":   test_reset_core();
@@ -1350,6 +1555,8 @@ module fae_tb;
       "backpressure": test_backpressure();
       "intervals":    test_intervals();
       "mixed":        test_mixed();
+      "mark_wait_order": test_mark_wait_order();
+      "read_starve":  test_read_starve();
       "alloc": begin
         run_case(test);
         bank_cases();
@@ -1357,6 +1564,28 @@ module fae_tb;
       "spill", "query", "config", "drops", "repeat": run_case(test);
       default: bench_error({"unknown test ", test});
     endcase
+  endtask
+
+  // Several tests separated by commas run one after another in one run.
+  initial begin
+    string test;
+    int seed;
+    int start;
+    if (!$value$plusargs("test=%s", test)) test = "workload";
+    if ($value$plusargs("seed=%d", seed)) random_state ^= 64'(seed) * 64'h2545f4914f6cdd1d;
+    void'($value$plusargs("max_errors=%d", max_errors));
+    sb.verbose = $test$plusargs("verbose");
+    for (int n = 0; n < test.len(); n++) random_state = random_state * 64'd31 + 64'(test[n]);
+    if (random_state == 0) random_state = 1;
+    power_on();
+    start = 0;
+    for (int n = 0; n <= test.len(); n++) begin
+      if (n == test.len() || test[n] == ",") begin
+        if (start > 0) quiet();
+        run_test(test.substr(start, n - 1));
+        start = n + 1;
+      end
+    end
     finish();
   end
 
