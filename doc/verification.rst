@@ -14,10 +14,13 @@ has no bench of its own. It is tested where it stands, in all eight placements
 Runs
 ----
 
-Each run ends with ``BENCH PASS`` or stops at its first error. The figures
-below are from ``signoff run signoff/fae_top.toml --only bench -j 2``, which
-passed 16 of 16 items (``signoff/fae_bank.toml`` passed 15 of 15 on the same
-runs). The twelve runs take 5.4 s of simulation together.
+Each run ends with ``BENCH PASS`` or stops at its first error. A run may
+carry several tests (``+test=query,mark_wait_order``), which follow one another,
+since sign-off takes at most twelve runs. The figures below are from
+``signoff run signoff/fae_top.toml --only lock,design,bench,mutants,coverage -j 6``
+at commit 9b9e2cd, which passed 16 of 16 bench items (``signoff/fae_bank.toml``
+passed 15 of 15 on the same runs). The twelve runs take 9.5 s of simulation
+together.
 
 .. list-table::
    :header-rows: 1
@@ -52,17 +55,17 @@ runs). The twelve runs take 5.4 s of simulation together.
    * - ``reset_ts``
      - ``ts_rst_n`` alone around ticks, and after the core took an end whose
        mark is held by a stopped export
-     - 7,878
-     - 2,822
+     - 7,879
+     - 2,824
      - 7
-     - 20
+     - 21
    * - ``backpressure``
      - ``exp_ready`` random, in bursts and low for long stretches, and the
        export shares of the merger under saturation
-     - 18,511
-     - 7,929
+     - 18,497
+     - 7,925
      - 13
-     - 601
+     - 645
    * - ``intervals``
      - Marks behind an unfinished drain, merged ticks, ticks under long
        backpressure, and the directed cases T1 to T6
@@ -76,12 +79,17 @@ runs). The twelve runs take 5.4 s of simulation together.
      - 5,329
      - 4
      - 1,928
-   * - ``query``
-     - Case file: queries around updates and marks
-     - 1,815
-     - 209
-     - 2
-     - 0
+   * - ``query``, ``mark_wait_order``
+     - Case file: queries around updates and marks. Then a second tick 16
+       ``ts_clk`` cycles after a first whose drain runs, inside back-to-back
+       ``BANK_MARK_WAITS`` reads of every bank, in five rounds with the reads
+       0 to 3 cycles later and the export held in the last. A read whose
+       response carries the closing table's ID must not count the second
+       mark, and one behind it must.
+     - 32,719
+     - 24,331
+     - 12
+     - 7,502
    * - ``config``
      - Case file: staged settings and register reads
      - 5,700
@@ -95,19 +103,23 @@ runs). The twelve runs take 5.4 s of simulation together.
      - 5,629
      - 7
      - 787
-   * - ``drops``
-     - Case file: unknown types and zero packet counts
-     - 1,156
-     - 80
-     - 1
-     - 0
+   * - ``drops``, ``read_starve``
+     - Case file: unknown types and zero packet counts. Then 3,000
+       back-to-back top register reads during the drain of a full table, with
+       ``exp_ready`` high. Every bank must have at least 1/16 of the aggregate
+       beats while the reads run (half its share of 1/8), and the interval
+       end must come within 1.5 times the aggregates left plus 200 cycles.
+     - 13,744
+     - 11,953
+     - 2
+     - 4,828
    * - ``mixed``
      - Records, queries, reads and drops with four changes of prefixes and
        seed, under random ``exp_ready``
-     - 6,958
-     - 3,564
+     - 6,770
+     - 3,622
      - 5
-     - 54
+     - 40
 
 Mutants
 -------
@@ -117,7 +129,9 @@ each level, and a mutant is caught when a run fails or hangs. The draw follows
 the text of each expression, so the two runs of each level below drew the same
 mutants. The second run was made after the survivors had been worked through.
 It gave the same verdicts, because in the end no bench change was kept (see
-the survivors below).
+the survivors below). A third run of each level at commit 9b9e2cd (``-j 6``),
+after the changes to the mark wait count and the merge stage, gave the same
+verdicts again with the same three survivors.
 
 fae_bank
 ~~~~~~~~
