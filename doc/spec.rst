@@ -746,7 +746,8 @@ the H-tree are therefore routed ahead of every other net
   while it keeps the clock wires: a net with wires is rerouted only at a
   marker beside it.
 - The routed repair stage routes every other net again and keeps the clock
-  wires too, unless the repair changed a cell on a clock net.
+  wires too, unless the repair changed a cell on a clock net or the detailed
+  route had rerouted it at a marker.
 - After each routed stage the flow compares the clock wires with their own
   route and names every clock net that differs (``reports/5_2_route_clock_first.rpt``
   and ``reports/5_3_repair_clock_first.rpt``).

@@ -26,11 +26,21 @@ set_dont_use [lsearch -all -inline -not $dont_use ICG*]
 set_thread_count $::env(NUM_THREADS)
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
+# The clock nets whose wires are still those of their own route are kept through the
+# reroute below. A clock net that the detailed route stage rerouted at a marker is
+# routed again with the signal nets: in release-run-5 the router, asked to repair two
+# such kept nets at the band's north edge, found no path for them (DRT-0255).
 set clock_first_pins [dict create]
 if {[info exists clock_first_nets]} {
   source flow/clock_first.tcl
+  set clock_first_own [clock_first_read_wires $build/5_2_clock_first.wires]
   foreach net [clock_first_nets $block] {
-    dict set clock_first_pins [$net getName] [clock_first_locations [list $net]]
+    set name [$net getName]
+    if {[dict exists $clock_first_own $name] && [dict get $clock_first_own $name] eq [clock_first_wire $net]} {
+      dict set clock_first_pins $name [clock_first_locations [list $net]]
+    } else {
+      puts "clock first: $name was rerouted by the detailed route stage, routed again here"
+    }
   }
 }
 
@@ -125,7 +135,7 @@ check_placement -verbose
 # Every signal net is routed again along its global route. Keeping the wires of the
 # unchanged nets left the router with broken nets around the changed cells. The level's
 # own clock nets keep the wires of their own route, as in the detailed route stage,
-# unless the repair changed a cell on them.
+# unless the repair changed a cell on them or that stage rerouted them.
 set changed 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -156,8 +166,8 @@ foreach net [$block getNets] {
 
 # DETAILED ROUTE
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_routing_layers
-if {[dict size $clock_first_pins]} {
-  puts "clock first: $clock_first_kept of [dict size $clock_first_pins] clock nets keep their wires"
+if {[info exists clock_first_nets]} {
+  puts "clock first: $clock_first_kept of [llength [clock_first_nets $block]] clock nets keep their wires"
 }
 detailed_route -output_drc $reports/5_3_repair_drc.rpt -droute_end_iter 64 -verbose 1
 
