@@ -268,7 +268,8 @@ proc clock_first_save_wires {file} {
 # Any later route may reroute a net with wires at a marker beside it, and a clock net
 # rerouted among the signal nets may leave the band again. Each routed stage compares
 # the clock nets' wires with their own route and names the nets that differ.
-proc clock_first_read_wires {file} {
+proc clock_first_compare_wires {file report} {
+  set block [ord::get_db_block]
   set channel [open $file]
   set wires [dict create]
   while {[gets $channel line] >= 0} {
@@ -279,12 +280,6 @@ proc clock_first_read_wires {file} {
     dict set wires {*}$line
   }
   close $channel
-  return $wires
-}
-
-proc clock_first_compare_wires {file report} {
-  set block [ord::get_db_block]
-  set wires [clock_first_read_wires $file]
   if {[dict size $wires] != [llength [clock_first_nets $block]]} {
     error "clock first: $file holds [dict size $wires] clock nets, the database [llength [clock_first_nets $block]]"
   }

@@ -33,7 +33,12 @@ set block [ord::get_db_block]
 set clock_first_pins [dict create]
 if {[info exists clock_first_nets]} {
   source flow/clock_first.tcl
-  set clock_first_own [clock_first_read_wires $build/5_2_clock_first.wires]
+  set clock_first_own [dict create]
+  set channel [open $build/5_2_clock_first.wires]
+  while {[gets $channel line] >= 0} {
+    dict set clock_first_own {*}$line
+  }
+  close $channel
   foreach net [clock_first_nets $block] {
     set name [$net getName]
     if {[dict exists $clock_first_own $name] && [dict get $clock_first_own $name] eq [clock_first_wire $net]} {
