@@ -121,6 +121,9 @@ $(BUILD)/$(3).stamp: $(BUILD)/$(basename $(4)).stamp FORCE
 
 $(BUILD)/$(3).odb: $(BUILD)/$(3).stamp $(BUILD)/$(4)
 	$(RUN) $(BUILD)/logs/$(3).log $(OPENROAD) flow/$(2).tcl; status=$$$$?; \
+	if [ -n "$(strip $(7))" ] && [ $$$$status -ne 0 ] && [ $$$$status -ne 4 ]; then \
+	  $(7) $(RUN) $(BUILD)/logs/$(3)_again.log $(OPENROAD) flow/$(2).tcl; status=$$$$?; \
+	fi; \
 	if [ $$$$status -eq 4 ]; then \
 	  scripts/route_attempts.sh $(BUILD)/$(3)_start $(BUILD)/$(3) $(BUILD)/reports/$(3)_drc.rpt $(BUILD)/logs/$(3) \
 	    $(MARKER_ROUTE_ATTEMPTS) $(BUILD)/$(3)_markers || exit 1; \
@@ -134,9 +137,11 @@ endef
 $(eval $(call routed_stage,route,detail_route,5_2_route,5_1_grt.odb,$(SETTINGS):ROUTING $(SETTINGS):CLOCK\ ROUTING \
   flow/clock_first.tcl flow/clock_first_detail.tcl))
 # The last setup, hold and slew misses are repaired against the extracted wires. Every
-# signal net but the level's own clock nets is then routed again.
+# signal net but the level's own clock nets is then routed again. At the top a route
+# that stops runs once more with the clock nets routed again too (flow/route_repair.tcl).
 $(eval $(call routed_stage,route_repair,route_repair,5_3_repair,5_2_route.odb,\
-  $(SETTINGS):ROUTING $(SETTINGS):REPAIR $(SETTINGS):CLOCK\ TREE $(SDC) flow/extraction.tcl flow/clock_first.tcl))
+  $(SETTINGS):ROUTING $(SETTINGS):REPAIR $(SETTINGS):CLOCK\ TREE $(SDC) flow/extraction.tcl flow/clock_first.tcl,,\
+  $(if $(filter fae_top,$(LEVEL)),CLOCK_FIRST_REROUTE=1)))
 # The last setup misses are closed by Vt swaps on the routed database, an ECO that
 # moves no wire (flow/vt_swap.tcl).
 $(eval $(call openroad_stage,vt_swap,vt_swap,5_4_vt_swap,5_3_repair.odb,$(SETTINGS):VT\ SWAP $(SDC) flow/extraction.tcl flow/extract_spef.tcl))

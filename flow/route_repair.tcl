@@ -28,10 +28,17 @@ set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 # The clock nets whose wires are still those of their own route are kept through the
 # reroute below. A clock net that the detailed route stage rerouted at a marker is
-# routed again with the signal nets: in release-run-5 the router, asked to repair two
-# such kept nets at the band's north edge, found no path for them (DRT-0255).
+# routed again with the signal nets. In release-run-5 the router still stopped where
+# it came to repair kept clock nets at the band's north edge (DRT-0255, no path), so a
+# route that stops is run again in a new session with the clock nets routed together
+# with the others (CLOCK_FIRST_REROUTE=1), and the stage's clock wire report names
+# every clock net that then differs from its own route.
 set clock_first_pins [dict create]
-if {[info exists clock_first_nets]} {
+set clock_first_keep [expr {![info exists ::env(CLOCK_FIRST_REROUTE)] || $::env(CLOCK_FIRST_REROUTE) ne "1"}]
+if {!$clock_first_keep} {
+  puts "clock first: every clock net routed again with the signal nets"
+}
+if {[info exists clock_first_nets] && $clock_first_keep} {
   source flow/clock_first.tcl
   set clock_first_own [dict create]
   set channel [open $build/5_2_clock_first.wires]
@@ -171,7 +178,7 @@ foreach net [$block getNets] {
 
 # DETAILED ROUTE
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_routing_layers
-if {[info exists clock_first_nets]} {
+if {[info exists clock_first_nets] && $clock_first_keep} {
   puts "clock first: $clock_first_kept of [llength [clock_first_nets $block]] clock nets keep their wires"
 }
 detailed_route -output_drc $reports/5_3_repair_drc.rpt -droute_end_iter 64 -verbose 1
