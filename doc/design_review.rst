@@ -502,8 +502,12 @@ commit of the bench run that showed it.
        them after the full route and after the routed repair, which keeps
        them, naming every rerouted net.
      - clock wire reports of the detailed route and routed repair stages
-     - passed: release-run-3's route of the other nets rerouted 0 of the 20
-       clock nets (the compare reports, it does not fail)
+     - open: release-run-3's route of the other nets rerouted 0 of the 20
+       clock nets, but it then rerouted every net in its routed repair, which
+       no stage compared. In release-run-5 the route of the other nets
+       rerouted 2 of 20, and the routed repair, keeping the wires, stopped
+       twice on kept clock nets at the band's north edge (DRT-0255), so it
+       ran with every clock net rerouted (run record release_run_5)
 
    * - R5-3
      - The 8 x 4 um windows about each clock pin in the closure outside the
