@@ -1,5 +1,5 @@
 Release run 5: both levels laid out again after the mark wait and merge stage fixes
-==================================================================================
+===================================================================================
 
 ``make signoff SIGNOFF_RECORD=--record`` in a fresh clone of commit 9b9e2cd
 with an empty build folder, at the pinned thread counts, from 18:14. It is
@@ -108,3 +108,61 @@ Fix, commits fe74ece and 97cfbe6: the routed repair keeps a clock net's
 wire only while it equals the wire of the clock nets' own route, so a net
 that the detailed route stage rerouted at a marker is routed again with the
 signal nets and named in the stage's clock wire report.
+
+Top, second and third pass
+--------------------------
+
+The second pass, at commit 97cfbe6, kept the 18 clock wires that still
+equalled their own route and rerouted the two others with the signal nets.
+Its router stopped in the same way on a kept net, ``clock_trunk__3_net``,
+at the band's north edge (box x = 239.4 to 243.4 um, y = 171.6 to
+175.6 um). Commit 5ae9304 runs the stage once more in a new session with
+``CLOCK_FIRST_REROUTE=1``, which routes every clock net again together with
+the signal nets, as the stage did up to release-run-4, and names the clock
+nets that then differ from their own route. The third pass set that
+variable from the start, since the first attempt had failed twice, so its
+routed repair is the one that ``make`` now reaches after a failed first
+attempt. It left 0 markers, and 14 of the 20 clock nets differ from their
+own route (``reports/5_3_repair_clock_first.rpt``). The top is route-top-18.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Verdict
+     - Time (s)
+     - Note
+   * - build-fae_top (third pass, from the routed repair)
+     - PASS
+     - 2,627
+     - routed repair 0 markers; Vt swap read setup +21.7 ps, hold +2.8 ps
+   * - figures-fae_top
+     - PASS
+     - 65
+     - 38,088 cells (logic 22,294, tree 1,814, repair 11,058, hold 2,922),
+       SLVT 11.43%, hold buffers 3.40%
+   * - floorplan-fae_top, handoff-base-fae_top
+     - PASS
+     - 466, 653
+     - 37 of 37 rules
+   * - flat-timing
+     - FAIL
+     -
+     - setup +12.4 ps at SS, hold +18.5 ps at SS and +3.5 ps at FF, skew
+       87.1 ps at SS; insertion delay 620.5 ps at SS at
+       ``u_bank6/key_q[116]`` against 600 ps (436.0 ps at FF)
+   * - clock-transition
+     - FAIL
+     -
+     - 82.1 ps at SS at ``clock_trunk__4/A`` (top and flat, 2 pins over
+       80 ps); 79.5 ps at TT and 79.2 ps at FF
+
+The partition clock pins are reached at 361.1 to 364.1 ps at SS (release-run-3:
+332.7 to 348.6 ps), and the partition's registers 214.7 ps (mean) and
+256.3 ps (latest) behind their pin (release-run-3: 192.8 ps mean), so the
+insertion delay grew at both levels: about 20 ps in the top's tree and
+22 ps in the partition's. The top's ECO revision was building when the
+session ended, and is not part of this record.
+
+The layout pictures ``runs/fae_bank_route.png`` and ``runs/fae_top_route.png``
+are this run's final images.

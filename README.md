@@ -14,8 +14,8 @@ hardened partition `fae_bank`.
 <img src="runs/fae_top_route.png" width="500" alt="fae_top routed">
 
 *`fae_top` routed: eight `fae_bank` partitions in two rows around the 60 um
-spine (route-top-15, built by release-run-3 from a fresh clone of commit
-4598e22; run record `runs/release_run_3.rst`).*
+spine (route-top-18, built by release-run-5 from a fresh clone of commit
+9b9e2cd, carried on at 5ae9304; run record `runs/release_run_5.rst`).*
 
 ## Status
 
@@ -23,46 +23,42 @@ The design is **not signed off**, and release 1.0 is not declared. The design
 is signed off only when one `make signoff` from a clean checkout with an empty
 build folder passes every step for both revisions at both levels.
 
-- release-run-3 (a fresh clone of commit 4598e22, run record
-  `runs/release_run_3.rst`) passed 35 of 36 steps and failed only the top
-  ECO's sign-off, on a pending row that it had emptied; on its databases,
-  at commit 958b635, `signoff run --release` gives SIGNOFF PASS for all four
-  configurations. The table's figures are that run's unless a cell names
-  another.
-- release-run-4 (a fresh clone of commit ca243b9 with the release bars, run
-  record `runs/release_run_4.rst`) passed 18 steps and failed 18. The
-  partition repeated byte for byte and signed off in both revisions with
-  every recorded figure equal to release-run-3's. The top did not repeat:
-  its tree repair stage's mirroring pass breaks ties in an order that
-  changes from one process to the next, flipped two time-sync trunk
-  repeaters the other way, and the detailed route then left one M3 spacing
-  marker, so every step that reads the top failed.
-- route-top-16 (commit 11e21ec, the top's tree stage without the mirroring
-  pass; run record `runs/top_route_16.rst`) repeats, routes with 0 markers
-  and gives SIGNOFF PASS (setup +20.0 ps, hold +7.3 ps), flat timing clean
-  with 594.5 ps of insertion delay, but misses the specification's clock
-  transition at one pin: 83.3 ps at SS at `clock_trunk__3/A` against 80 ps
-  (`checks/clock_transition.sh` fails), since the trunk's and H-tree's
-  repeaters are no longer mirrored to face their nets.
-- The flow since then mirrors the tree's own cells by a rule that repeats
-  (`mirror_clock_cells` in `flow/cts_repair.tcl`: 97 of 104 tree cells in
-  release-run-3's orientation). Its trial, route-top-17 (same record),
-  repeated through the detailed route (0 markers) but its routed repair
-  stage stopped on one M3 spacing marker between VSS and a scan-enable net
-  at the clock band's north edge, the same marker as in release-run-4. So
-  the top's route is not yet robust: the routed stages need a repair of
-  the nets at a marker before they stop, which is next, before another
-  fresh-clone run.
+The RTL changed at commit b9fa67a: a register read of `BANK_MARK_WAITS` ahead
+of a mark no longer counts that mark, and the top's read responses are one
+slot of merge stage 0's round robin, so a steady stream of top register reads
+no longer starves banks 0 and 4 (tests `mark_wait_order` and `read_starve`,
+which fail on the RTL before it). Both levels were laid out again in
+release-run-5 (run record `runs/release_run_5.rst`), a `make signoff` from a
+fresh clone of commit 9b9e2cd that went on at commit 5ae9304 after two mends
+of the top's routed repair stage. Figures below are release-run-5's unless a
+cell names another run.
 
-Closed, as far as release-run-3 and release-run-4 reach: the partition in
-both revisions (SIGNOFF PASS twice with equal figures: setup +6.5 ps and
-hold +4.6 ps; ECO setup +18.0 ps, hold +5.1 ps with the 10 ps uncertainty,
-utilization 52.92% against 53%, 1.46% of the instances touched); the base
-top and its ECO on route-top-15 (SIGNOFF PASS for both with `--release`;
-flat timing clean for both revisions; insertion delay 579.6 ps and skew
-81.7 ps at SS; every clock pin at most 73.9 ps). Open: a fresh-clone run
-that passes every step (pending row `clean_signoff`), the top's
-repeatability (design review R5-6), and the tool item below.
+- Partition, base revision: SIGNOFF FAIL on one check, setup at SS by
+  -4.6 ps on 2 of 13,077 endpoints (a port path through six hold buffers);
+  hold +4.9 ps. The project's figures check fails on hold buffers, 8.09% of
+  the cell area against under 8% (release-run-3: 6.40%). Pending rows
+  `partition_base_setup` and `partition_hold_buffers`.
+- Partition, ECO revision: SIGNOFF PASS (setup +1.6 ps, hold +5.1 ps, 463 of
+  38,636 instances touched, 1.20%); hold buffers 8.09%, the same miss.
+- Top: the routed repair stage now keeps the wires of the clock nets routed
+  first, as the specification's Clock band section asks, but in release-run-5
+  the router stopped twice where it came to repair kept clock nets at the
+  clock band's north edge (DRT-0255). The stage then runs again with every
+  clock net rerouted with the signal nets, as before, and names the clock
+  nets that differ from their own route. So the kept clock route is not met
+  at the top (pending row `clock_first_wires`).
+- Top, base revision (route-top-18): routed with 0 markers; 14 of the 20
+  clock-first nets differ from their own route after the routed repair.
+  Flat timing: setup +12.4 ps at SS, hold +3.5 ps at FF, skew 87.1 ps, but
+  insertion delay 620.5 ps at SS against 600 ps, and the clock transition
+  check fails at `clock_trunk__4/A` with 82.1 ps at SS against 80 ps. The
+  partition clock pins are reached at 361.1 to 364.1 ps and the partition's
+  registers 214.7 ps (mean) and 256.3 ps (latest) behind them, 22 ps more
+  than in release-run-3. Pending rows `top_insertion_delay` and
+  `top_clock_transition`. The sign-off run of the top had not finished when these figures were written.
+- Top, ECO revision: not built in this session (the run was stopped at the
+  session's end while the top ECO ran), so the top's ECO revision on the
+  present RTL is open.
 
 - Tool item: sign-off reads one Liberty a corner for a partition, the late
   one, so its early reading of paths from partition outputs stays optimistic
@@ -75,46 +71,43 @@ Open items are in `signoff/pending`. Figures in the table name their run.
 
 | Target | Specification | Base revision | Run | ECO revision (run in each cell) |
 |---|---|---|---|---|
-| Uniform throughput | at least 0.8 records/cycle | 0.924 | signoff bench, release-run-3 | same RTL |
-| Repeated-record throughput | 1.0 records/cycle | 1.000 | signoff bench, release-run-3 | same RTL |
-| Commit latency | at most 13 cycles | 12 (four keys in one bank), 9 (one key) | `checks/commit_latency.sh`, release-run-3 | same RTL |
-| Cells as placed | about 200,000 | 318,188: eight partitions of 34,939 (logic 23,323, clock tree 1,416, repair 5,561, hold 4,639) and the top 38,676 (logic 22,355, clock tree 1,828, repair 10,882, hold 3,611). The plan counted synthesized cells only, and repair and hold buffers add 44% in the partition | `checks/design_figures.sh`, route-bank-5, route-top-15 (release-run-3) | 321,455: partition 35,261 (eco-bank-4), top 39,367 (eco-top-4), release-run-3 |
-| Partition cells | about 23,000 | 25,167 synthesized with scan ports | signoff size, release-run-3 | frozen |
-| Partition setup at SS, hold at FF | clean | SIGNOFF PASS (+6.5 ps, +4.6 ps) | route-bank-5, release-run-3 | SIGNOFF PASS (+18.0 ps, +5.1 ps with 10 ps uncertainty), release-run-3 |
-| Top setup at SS, hold at FF | clean | SIGNOFF PASS (+23.0 ps, +6.3 ps) | route-top-15, release-run-3 | +5.9 ps, +5.2 ps with 10 ps uncertainty, all sign-off checks pass (eco-top-4, release-run-3; its run failed on a stale pending row, see Status) |
-| Flat timing, SS and FF, both modes | clean | setup +15.2 ps (SS), hold +3.5 ps (FF), shift clean | `checks/flat_timing.sh`, release-run-3 | setup +15.4 ps (SS), hold +3.2 ps (FF) with 10 ps uncertainty, shift clean (release-run-3) |
-| Max transition, data | 120 ps (ECO 90 ps) | partition and top clean (SIGNOFF PASS); top worst 107.8 ps | release-run-3 | partition 85.5 ps, SIGNOFF PASS; top 85.4 ps (release-run-3) |
-| Max transition, clock | 80 ps | 66.9 ps partition, 73.9 ps top and flat (SS) | `checks/clock_transition.sh`, release-run-3 | 67.0 ps partition, 73.9 ps top and flat (release-run-3) |
-| Insertion delay, skew | at most 600 ps, 100 ps | 579.6 ps, 81.7 ps at SS (404.8 ps, 52.2 ps at FF) | `checks/flat_timing.sh`, release-run-3 | 579.3 ps, 81.5 ps at SS (404.4 ps, 51.7 ps at FF), release-run-3 |
-| Partition utilization | 53% routed | 52.73% on 159 x 135 um | `checks/design_figures.sh`, release-run-3 | 52.92%, SIGNOFF PASS (release-run-3) |
-| Outline | 2:1 top, 12 um channels | 684 x 342 um, partitions 159 x 135 um | floorplan rules, release-run-3 | frozen, equal to the base's |
-| SLVT share | at most 28% per level | 8.59% partition, 8.06% top | `checks/design_figures.sh`, release-run-3 | 9.05% partition, 8.96% top (release-run-3) |
-| Hold buffers | under 8% of cell area | 6.40% partition, 4.23% top | `checks/design_figures.sh`, release-run-3 | 6.47% partition, 4.69% top (release-run-3) |
-| Static IR drop | 2% per rail in all | partition 0.37% (its share 0.7%); top 1.23% (its share 1.3%) | sign-off ir, release-run-3 | partition 0.37%, top 1.21% (release-run-3) |
-| Routing, DRC, LVS | clean | partition and top: routing, DRC and LVS pass in sign-off | release-run-3 | partition and top: routing (0 violations), DRC and LVS pass (release-run-3) |
-| Floorplan and scan rules | all rules | 35 of 35 partition, 37 of 37 top | `checks/floorplan_rules.tcl`, release-run-3 | 38 of 38 partition, 40 of 40 top (SRAMs, outline, pins equal the base's, release-run-3) |
-| Scan shift through every chain | all chains | 12 partition chains, 107 top chains | `checks/scan_shift.sh`, release-run-3 | 12 partition and 107 top chains on release-run-3's ECO databases (`checks/scan_shift.sh --revision eco`, commit 6565df6); `make signoff` runs it since that commit |
-| Mutants | 26 of 30, 14 of 20 in control | partition 30 of 30, 18 of 20 in control; top 29 of 30, 20 of 20; three survivors argued equivalent in doc/verification.rst | signoff mutants | same RTL |
-| Coverage | 90% lines and branches | passes at both levels | signoff coverage, release-run-3 | same RTL |
-| ECO instances touched | at most 4% per level | | | 555 of 37,888 (1.46%) partition, 1,067 of 52,434 (2.03%) top (release-run-3) |
+| Uniform throughput | at least 0.8 records/cycle | 0.924 | signoff bench, release-run-5 | same RTL |
+| Repeated-record throughput | 1.0 records/cycle | 1.000 | signoff bench, release-run-5 | same RTL |
+| Commit latency | at most 13 cycles | 12 (four keys in one bank), 9 (one key) | `checks/commit_latency.sh`, release-run-5 | same RTL |
+| Cells as placed | about 200,000 | 323,584: eight partitions of 35,687 (logic 23,407, clock tree 1,442, repair 4,967, hold 5,871) and the top 38,088 (logic 22,294, clock tree 1,814, repair 11,058, hold 2,922). The plan counted synthesized cells only | `checks/design_figures.sh`, release-run-5 | partition 35,902 (release-run-5); top open |
+| Partition cells | about 23,000 | 25,311 synthesized with scan ports | signoff size, release-run-5 | frozen |
+| Partition setup at SS, hold at FF | clean | **SIGNOFF FAIL**: setup -4.6 ps (2 endpoints), hold +4.9 ps | release-run-5 | SIGNOFF PASS (+1.6 ps, +5.1 ps with 10 ps uncertainty), release-run-5 |
+| Top setup at SS, hold at FF | clean | open: sign-off run not finished | release-run-5 | open (release-run-3 on the RTL before b9fa67a: +5.9 ps, +5.2 ps) |
+| Flat timing, SS and FF, both modes | clean | setup +12.4 ps (SS), hold +3.5 ps (FF) | `checks/flat_timing.sh`, release-run-5 | open |
+| Max transition, clock | 80 ps | **82.1 ps** at SS at `clock_trunk__4/A` (top and flat); 79.5 ps TT, 79.2 ps FF | `checks/clock_transition.sh`, release-run-5 | open |
+| Insertion delay, skew | at most 600 ps, 100 ps | **620.5 ps**, 87.1 ps at SS (436.0 ps, 46.0 ps at FF) | `checks/flat_timing.sh`, release-run-5 | open |
+| Partition utilization | 53% routed | 52.79% on 159 x 135 um | `checks/design_figures.sh`, release-run-5 | 52.92%, SIGNOFF PASS (release-run-5) |
+| Outline | 2:1 top, 12 um channels | 684 x 342 um, partitions 159 x 135 um | floorplan rules, release-run-5 | frozen, equal to the base's |
+| SLVT share | at most 28% per level | 8.13% partition, 11.43% top | `checks/design_figures.sh`, release-run-5 | 8.68% partition (release-run-5); top open |
+| Hold buffers | under 8% of cell area | **8.09%** partition, 3.40% top | `checks/design_figures.sh`, release-run-5 | **8.09%** partition (release-run-5); top open |
+| Static IR drop | 2% per rail in all | partition 0.37% (its share 0.7%) | sign-off ir, release-run-5 | partition 0.37% (release-run-5) |
+| Routing, DRC, LVS | clean | partition: routing, DRC and LVS pass in sign-off; top: 0 router markers | release-run-5 | partition: pass (release-run-5) |
+| Floorplan and scan rules | all rules | 35 of 35 partition, 37 of 37 top | `checks/floorplan_rules.tcl`, release-run-5 | 38 of 38 partition (release-run-5) |
+| Mutants | 26 of 30, 14 of 20 in control | partition 30 of 30, 18 of 20 in control; top 29 of 30, 20 of 20; three survivors argued equivalent in doc/verification.rst | signoff mutants, commit 9b9e2cd | same RTL |
+| Coverage | 90% lines and branches | passes at both levels | signoff coverage, commit 9b9e2cd | same RTL |
+| ECO instances touched | at most 4% per level | | | 463 of 38,636 (1.20%) partition (release-run-5); top open |
 
 ## Release
 
 Release 1.0 is not declared. No fresh-clone run has yet passed every step:
 release-run-1 (74c7471) failed 5 steps, release-run-2 (d45c0a9) lost the
 top's detailed route to the out-of-memory killer, release-run-3 (4598e22)
-failed one step on a pending row that it had emptied, and release-run-4
-(ca243b9) lost the top's detailed route to one marker after a mirroring
-pass that does not repeat. Open items: a marker repair in the top's routed
-stages (route-top-17, with the tree's own mirroring rule, stopped on the
-same marker as release-run-4), then a fresh-clone run; the top's
-repeatability (design review R5-6); and the tool row
-`partition_model_outputs`. `runs/signoff.csv` holds release-run-3's
-figures, so the next run takes `SIGNOFF_RECORD=--record` and
-`signoff run --release` on its databases afterwards. A run takes about 4 h
-15 min (release-run-3: 22:18 to 02:31), must be started first in a
-session, and must have the machine to itself: a top detailed route takes
-about 22 GB of the 47 GB, and a top sign-off about 17 GB.
+failed one step on a pending row that it had emptied, release-run-4
+(ca243b9) lost the top's detailed route to one marker, and release-run-5
+(9b9e2cd, carried on at 5ae9304) laid out both levels on the present RTL
+with the misses listed in Status, and did not reach the top's ECO revision.
+Open items: the misses of release-run-5 (partition base setup, partition
+hold buffer share, top insertion delay and clock transition, the kept
+clock-first wires in the top's routed repair), the top's ECO revision on the
+present RTL, and the tool row `partition_model_outputs`. A run takes about
+4 h 15 min, must be started first in a session, and must have the machine
+to itself: a top detailed route takes about 22 GB of the 47 GB, and a top
+sign-off about 17 GB.
 
 ## RTL freeze
 
@@ -162,7 +155,9 @@ ASAP7 kit under `$FLOW_HOME/platforms/asap7`, and Debian's `rumur` for
   the closure stages of Vt swaps (`vt_swap`) and of driver resizing or
   repeaters with an incremental route (`close`) on the routed database before
   fill;
-  `make LEVEL-report-final` writes the final reports; `make times` lists
+  `make LEVEL-report-final` writes the final reports; a routed stage that
+  leaves markers routes the nets of its markers again in new sessions
+  (`scripts/route_attempts.sh`); `make times` lists
   stage times. `make handoff REVISION=base LEVEL=...` collects GDS, LEF,
   Liberty, netlist, SPEF and SDC of a routed level under
   `build/handoff/REVISION/LEVEL/` (`REVISION=eco` from `build/eco/`, and
