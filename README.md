@@ -55,7 +55,7 @@ cell names another run.
   partition clock pins are reached at 361.1 to 364.1 ps and the partition's
   registers 214.7 ps (mean) and 256.3 ps (latest) behind them, 22 ps more
   than in release-run-3. Pending rows `top_insertion_delay` and
-  `top_clock_transition`. The sign-off run of the top had not finished when these figures were written.
+  `top_clock_transition`. Its sign-off run had passed 25 checks (slack 30 of 30 items, LVS, IR, power, electrical, corners among them) when the session ended, with the DRC and the remaining checks not finished, so the top is not signed off.
 - Top, ECO revision: not built in this session (the run was stopped at the
   session's end while the top ECO ran), so the top's ECO revision on the
   present RTL is open.
@@ -77,7 +77,7 @@ Open items are in `signoff/pending`. Figures in the table name their run.
 | Cells as placed | about 200,000 | 323,584: eight partitions of 35,687 (logic 23,407, clock tree 1,442, repair 4,967, hold 5,871) and the top 38,088 (logic 22,294, clock tree 1,814, repair 11,058, hold 2,922). The plan counted synthesized cells only | `checks/design_figures.sh`, release-run-5 | partition 35,902 (release-run-5); top open |
 | Partition cells | about 23,000 | 25,311 synthesized with scan ports | signoff size, release-run-5 | frozen |
 | Partition setup at SS, hold at FF | clean | **SIGNOFF FAIL**: setup -4.6 ps (2 endpoints), hold +4.9 ps | release-run-5 | SIGNOFF PASS (+1.6 ps, +5.1 ps with 10 ps uncertainty), release-run-5 |
-| Top setup at SS, hold at FF | clean | open: sign-off run not finished | release-run-5 | open (release-run-3 on the RTL before b9fa67a: +5.9 ps, +5.2 ps) |
+| Top setup at SS, hold at FF | clean | slack passes in sign-off (30 of 30 items); the run did not finish (DRC and other checks) | release-run-5 | open (release-run-3 on the RTL before b9fa67a: +5.9 ps, +5.2 ps) |
 | Flat timing, SS and FF, both modes | clean | setup +12.4 ps (SS), hold +3.5 ps (FF) | `checks/flat_timing.sh`, release-run-5 | open |
 | Max transition, clock | 80 ps | **82.1 ps** at SS at `clock_trunk__4/A` (top and flat); 79.5 ps TT, 79.2 ps FF | `checks/clock_transition.sh`, release-run-5 | open |
 | Insertion delay, skew | at most 600 ps, 100 ps | **620.5 ps**, 87.1 ps at SS (436.0 ps, 46.0 ps at FF) | `checks/flat_timing.sh`, release-run-5 | open |
