@@ -166,3 +166,8 @@ session ended, and is not part of this record.
 
 The layout pictures ``runs/fae_bank_route.png`` and ``runs/fae_top_route.png``
 are this run's final images.
+
+The top's sign-off run (``signoff run signoff/fae_top.toml``) had passed 25
+checks when the session ended, slack (30 of 30 items), LVS, IR, power,
+electrical and corners among them; the DRC and the remaining checks had not
+finished, so the top is not signed off in this run.
