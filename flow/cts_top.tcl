@@ -217,7 +217,9 @@ foreach iterm $partition_pins {
   lappend pin_locations [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 set centre [sink_centroid [lmap location $pin_locations {list $location}]]
-set trunk_net [clock_path clock_trunk_ [list $root_location [list [lindex $root_location 0] [lindex $centre 1]] $centre] $root_net]
+# The core trunk may take shorter steps than the H-tree (clock_trunk_repeater_distance_um).
+set trunk_distance_um [expr {[info exists clock_trunk_repeater_distance_um] ? $clock_trunk_repeater_distance_um : $clock_repeater_distance_um}]
+set trunk_net [clock_path clock_trunk_ [list $root_location [list [lindex $root_location 0] [lindex $centre 1]] $centre] $root_net $trunk_distance_um]
 
 # H-TREE
 # Each partition pin gets a leaf buffer of its own in the spine, just clear of the pin
@@ -337,6 +339,39 @@ foreach net $trunk_nets {
 # so the trunk and both balanced trees stay as built.
 clock_tree_synthesis -clk_nets [join $subtree_nets] -root_buf $clock_subtree_root_buffer \
   -buf_list $clock_buffers {*}$clock_tree_options
+
+# COPIED TAPS
+# The tree builder may copy a tap buffer whose sinks lie in two groups, and places the
+# copy at the far group on the tap's own input net: in route-top-18 the time-sync tap's
+# copy (clone_1_clock_ts_trunk__5) stood 119.7 um from its driver and reached 81.5 ps of
+# clock transition at SS. Such a stretch gets repeaters at the trunk's step
+# (clock_ts_repeater_distance_um for the time-sync trunk, clock_repeater_distance_um
+# otherwise) and the clock wire rule.
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![string match clone_* $name]} continue
+  set input [$inst findITerm A]
+  if {$input eq "NULL" || [$input getNet] eq "NULL"} continue
+  set net [$input getNet]
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || [lsearch -exact [lmap each $trunk_nets {$each getName}] [$net getName]] < 0} continue
+  set distance_um [expr {[string match *clock_ts_* $name] ? $clock_ts_repeater_distance_um : $clock_repeater_distance_um}]
+  set from [centroid [list [$driver getInst]]]
+  set to [centroid [list $inst]]
+  set corner [list [lindex $from 0] [lindex $to 1]]
+  set length [expr {abs([lindex $to 0] - [lindex $from 0]) + abs([lindex $to 1] - [lindex $from 1])}]
+  set steps [expr {int(ceil($length / ($distance_um * double($dbu))))}]
+  if {$steps < 2} continue
+  $input disconnect
+  set stage_net $net
+  for {set step 1} {$step < $steps} {incr step} {
+    set location [point_along [list $from $corner $to] [expr {$length * $step / double($steps)}]]
+    set stage_net [clock_buffer clock_copy_${step}_$name $clock_trunk_buffer $location $stage_net]
+    assign_ndr -ndr clock_trunk -net [$stage_net getName]
+  }
+  $input connect $stage_net
+  puts "copied tap $name: [expr {$steps - 1}] repeaters over [format %.1f [expr {$length / double($dbu)}]] um from [[$driver getInst] getName]"
+}
 detailed_placement
 
 # BALANCE PARASITICS

@@ -67,6 +67,14 @@ set routed_slew_margin_pct 20
 # The last whole reroute of the partition moved its input queue paths by about 20 ps
 # against a 15 ps routed repair margin, and left them 4.7 ps short.
 set routed_setup_margin_ps 25
+# Only gates whose enable is within 5 ps of missing get the routed repair's delay buffer.
+# At the routed setup margin of 25 ps, release-run-5 put one ahead of twelve gates (the
+# lanes gate, input queue entries and export queue slots): their registers became the
+# partition's latest (287.7 ps at SS from its clock port), and the lane input paths took
+# hold buffers to 8.09% of the cell area. From the same routed database at 5 ps
+# (route-bank-6, a trial), three gates took one, the latest register came at 270.1 ps,
+# the hold buffers fell to 7.52%, and the flow's setup slack rose from +3.1 to +5.6 ps.
+set routed_gate_delay_slack_ps 5
 
 # CLOCK TREE
 # SLVT root, repeater and tap buffers and LVT below them, and the clock wires estimated

@@ -201,6 +201,13 @@ set ts_clock_port ts_clk
 # the partition pins to 331 ps at SS with 22 ps of slew there, and 220 um made the
 # H-tree slew-bound and slower (360 to 384 ps).
 set clock_repeater_distance_um 160
+# The core trunk takes five steps of about 103 um in place of four of about 128 um.
+# Sign-off's extraction (the kit's rules, one width a layer) gives the 0.160 um trunk
+# the resistance of a 0.032 um wire, about 16 ohm/um with its vias, and a 128 um step
+# reached 82.1 ps at clock_trunk__4/A at SS (route-top-18; 55.3 ps on the tree stage's
+# estimate). Five steps read 40.6 ps on that estimate and bring the partition pins
+# 8.7 ps later (a tree stage trial on route-top-18's placement).
+set clock_trunk_repeater_distance_um 120
 # The spine tree's steps are shorter: on the M7 grid every 5.344 um, the spine root's
 # 131 um east branch, in one step, reached 135 ps of slew at SS (route-top-6).
 set clock_spine_repeater_distance_um 80

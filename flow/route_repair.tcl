@@ -96,12 +96,17 @@ foreach inst [$block getInsts] {
 }
 global_route -start_incremental
 
-# A clock gate whose enable still misses on the extracted wires gets one more delay
-# buffer ahead of its clock pin, so that the gate and its registers clock about 20 ps
-# later. Sizing cannot close these paths, because the gate sits on its tap far ahead
-# of its registers, and the input paths into the gated registers can afford the delay.
+# A clock gate whose enable slack on the extracted wires is under routed_gate_delay_slack_ps
+# (by default the routed setup margin) gets one more delay buffer ahead of its clock pin,
+# so that the gate and its registers clock about 25 ps later. Sizing cannot close these
+# paths, because the gate sits on its tap far ahead of its registers. The delay moves
+# every register behind the gate later, which adds to the insertion delay and to the
+# hold buffers on the input paths into those registers.
+if {![info exists routed_gate_delay_slack_ps]} {
+  set routed_gate_delay_slack_ps $routed_setup_margin_ps
+}
 set late_gates {}
-foreach path [find_timing_paths -path_delay max -slack_max $routed_setup_margin_ps -group_path_count 100 -endpoint_path_count 1] {
+foreach path [find_timing_paths -path_delay max -slack_max $routed_gate_delay_slack_ps -group_path_count 100 -endpoint_path_count 1] {
   set pin [$path pin]
   if {[string match ICG* [get_property [get_cells -of_objects $pin] ref_name]] && [get_property $pin lib_pin_name] eq "ENA"} {
     lappend late_gates [get_full_name [get_cells -of_objects $pin]]

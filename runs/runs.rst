@@ -549,3 +549,51 @@ Area is cells and taps without SRAMs, in um2. Records are linked by name.
      - 0
      -
      - release_run_5
+
+   * - route-bank-6 (trial)
+     - fae_bank
+     - 5ae9304, trial settings in the record
+     - release-run-5's partition from its detailed route, routed repair delay buffers only at gates under 5 ps of enable slack: latest register 270.1 ps (was 287.7 ps), hold buffers 7.52% (was 8.09%)
+     - +5.6 (flow)
+     -
+     - +4.9 (flow)
+     - 0
+     - 0
+     - 5,344.6
+     - clock_latency_trials
+
+   * - route-bank-7 (trial)
+     - fae_bank
+     - 5ae9304, trial settings in the record
+     - route-bank-6 with a 210 ps branch target from the tree stage: every group but the lane registers at 256 ps or less, the lanes gate delayed again (291.2 ps), hold buffers 7.68%
+     - +1.9 (flow)
+     -
+     - +3.3 (flow)
+     - 0
+     - 0
+     - 5,354.0
+     - clock_latency_trials
+
+   * - route-bank-8 (trial)
+     - fae_bank
+     - 5ae9304, trial settings in the record
+     - route-bank-7 with the lanes gate's enable port nets kept from repair: lane registers 260.7 ps, input queue entries delayed instead (268.2 ps), hold buffers 7.48%
+     - +14.6 (flow)
+     -
+     - +1.9 (flow)
+     - 0
+     - 0
+     - 5,342.4
+     - clock_latency_trials
+
+   * - route-top-19 (trial)
+     - fae_top
+     - 5ae9304, trial settings in the record
+     - route-top-18's placement, tree stage with a five-step core trunk and a repeater on the time-sync tap's copy, to global route: trunk slews 40.4 to 41.5 ps (were 55.2 to 56.6 ps) and partition pins 8.7 ps later on the tree stage's estimate
+     - -60.7 (global route, estimated)
+     -
+     - +4.1 (global route)
+     - 0
+     -
+     -
+     - clock_latency_trials

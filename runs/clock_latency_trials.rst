@@ -1,0 +1,196 @@
+Clock latency trials
+====================
+
+Trials on release-run-5's databases (the RTL of b9fa67a, flow of 5ae9304) against
+its four layout misses: the partition's hold buffer share (8.09%), the partition's
+base setup (-4.6 ps in sign-off), the flat insertion delay (620.5 ps at SS) and the
+clock transition (82.1 ps at SS). Each trial ran in a build folder of its own, copied
+from release-run-5's, at 8 threads. None was laid out through both levels or signed
+off; the figures below are the flow's own reports and the queries named with them.
+
+Where the top's clock time goes
+-------------------------------
+
+Read from route-top-18 with the sign-off extraction's rules (the flow's SPEF at
+``6_final`` and at ``5_2_route``, and an extraction of ``5_2_clock_first.odb``, where
+the 20 clock-first nets are routed alone):
+
+- The kit's extraction rules hold one wire width a layer (0.032 um on M6 and M7), and
+  the extracted resistance does not follow the trunk's 0.160 um width:
+  ``clock_trunk__3_net`` reads 2,092 ohm for about 128 um (M6 alone at the rules'
+  11.9 ohm/um gives 1,520 ohm; a 0.160 um wire would be about 300 ohm). The
+  double-width rule therefore buys no resistance in sign-off.
+- Capacitance: ``clock_trunk__3_net`` reads 20.8 fF, 13.5 fF to ground and 7.3 fF
+  coupled to about 30 signal and clock nets; routed alone, 12.8 fF. The partition
+  clock pins are reached at about 290 ps with the clock nets alone and at 361 to
+  364 ps in the routed design.
+- Clock transition at ``clock_trunk__4/A`` (the end of the trunk's third step):
+  84.2 ps at ``5_2_route``, where the net still had its clock-first wires, and
+  82.1 ps at ``6_final``, where the routed repair had rerouted it (23 um of M4). The
+  miss comes from the step length at that resistance, not from the reroute. The
+  second pin over the limit, ``clone_1_clock_ts_trunk__5/A`` (81.5 ps), is a copy of
+  the time-sync tap that the tree builder made and placed 119.7 um from its driver.
+- Per stage at SS (late), the trunk's four BUFx16f steps take 38 to 60 ps and the
+  H-tree's four about 22 to 38 ps. With a stage delay of about 25 ps plus 1.5e-3 ps/um2
+  times the step length squared (fitted to these stages), four steps over the trunk's 513 um are near the
+  fewest-delay count, so the top's share of the insertion delay (about 362 ps
+  against the plan's 330 ps) has little room left at this resistance.
+
+Top tree stage trial (route-top-19, trial)
+------------------------------------------
+
+``make cts_tree LEVEL=fae_top`` from route-top-18's placement with the core trunk in
+five steps (``clock_trunk_repeater_distance_um`` 120) and repeaters on a copied tap's
+input stretch (``COPIED TAPS`` in ``flow/cts_top.tcl``: one repeater on the time-sync
+copy's 119.7 um). Slews and arrivals on the tree stage's estimate (``set_wire_rc
+-clock -layer M7``, placement parasitics), late, at SS:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pin
+     - route-top-18
+     - route-top-19 (trial)
+   * - ``clock_trunk__1/A`` to ``__4/A`` (``__5/A``)
+     - 55.2 to 56.6 ps
+     - 40.4 to 41.5 ps
+   * - ``clone_1_clock_ts_trunk__5/A``
+     - 59.2 ps
+     - 22.3 ps (its new repeater 33.5 ps)
+   * - Partition clock pins
+     - 350.6 to 351.7 ps
+     - 359.2 to 360.4 ps
+   * - Tree report, insertion delay at SS
+     - 525.2 ps
+     - 541.1 ps
+
+From the estimate to the routed design, ``clock_trunk__4/A`` rose from 55.3 to
+82.1 ps in route-top-18, so five steps should stay near 60 ps once routed. The
+partition pins come 8.7 ps later, and the tree report's insertion figure 15.9 ps
+later. The run went on through global route (``make grt``), which it passed with 0
+overflow, worst setup -60.7 ps and hold +4.1 ps after the stage's repair (route-top-18:
+-65.1 ps and +3.0 ps) and 528 hold buffers from that repair (415). It was not detail
+routed.
+
+Partition routed repair trials
+------------------------------
+
+From release-run-5's partition at ``5_2_route``, the routed repair and the stages
+after it again (``make report-final LEVEL=fae_bank``):
+
+- route-bank-6 (trial): a gate gets the routed repair's delay buffer only if its
+  enable slack is under 5 ps (``routed_gate_delay_slack_ps``), in place of the routed
+  setup margin of 25 ps.
+- route-bank-7 (trial): route-bank-6, and the tree stage's branch target
+  (``clock_branch_target_ps``) 210 ps in place of 220 ps, from the tree stage on.
+- route-bank-8 (trial): route-bank-7, and from the tree's repair stage on the nets
+  from the ports that the lanes gate's enable reads (``upd_valid[0]`` to ``[3]`` and
+  ``upd_mark``) kept from repair (``setDoNotTouch``), so that the hold delay of the
+  lane registers that the same ports feed goes behind the port buffers.
+
+Latest register clock arrival at SS per group, on the partition alone from its clock
+port (its own SDC, which drives the port from a buffer), from ``6_final`` and its
+SPEF:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - release-run-5
+     - route-bank-6
+     - route-bank-7
+     - route-bank-8
+   * - Lane registers (behind the lanes gate)
+     - 287.7 ps
+     - 257.5 ps
+     - 291.2 ps
+     - 260.7 ps
+   * - ``u_lookup`` (write buffer data)
+     - 270.6 ps
+     - 270.1 ps
+     - 241.5 ps
+     - 241.2 ps
+   * - ``u_input_queue`` entries
+     - 267.1 ps
+     - 266.6 ps
+     - 242.1 ps
+     - 268.2 ps
+   * - ``u_export_queue`` slots
+     - 266.9 ps
+     - 239.1 ps
+     - 239.2 ps
+     - 240.5 ps
+   * - CAM entries
+     - 256.2 ps
+     - 256.4 ps
+     - 255.7 ps
+     - 257.4 ps
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - release-run-5
+     - route-bank-6
+     - route-bank-7
+     - route-bank-8
+   * - Gates given a routed repair delay buffer
+     - 12
+     - 3 (input queue entries 1, 3, 5)
+     - 1 (the lanes gate)
+     - 4 (input queue entries 1, 3, 5, 6)
+   * - Hold buffers inserted by the routed repair
+     - 2,802
+     - 2,353
+     - 2,359
+     - 2,231
+   * - Setup at SS, flow
+     - +3.1 ps (sign-off: -4.6 ps)
+     - +5.6 ps
+     - +1.9 ps
+     - +14.6 ps
+   * - Hold at FF, flow
+     - +4.9 ps
+     - +4.9 ps
+     - +3.3 ps
+     - +1.9 ps
+   * - Cells
+     - 35,687
+     - 35,229
+     - 35,360
+     - 35,204
+   * - Hold buffers (``checks/design_figures.sh``)
+     - 8.09% (5,871)
+     - 7.52% (5,422)
+     - 7.68% (5,550)
+     - 7.48% (5,396)
+
+route-bank-6 takes the partition's latest register 17.6 ps earlier and passes the
+hold buffer share; it is the flow from this record on (``routed_gate_delay_slack_ps``
+5 in the partition's settings). route-bank-7 takes every other group to 256 ps or
+less, but its lanes gate then missed its enable by less than 5 ps and took the delay
+buffer, which put the lane registers last at 291.2 ps. The lanes gate's enable comes
+from the ports (``upd_valid`` through an OR5), and in route-bank-7 its path carries a
+hold buffer that the lane registers' input paths need (the port net forks after it):
+the later the lane registers clock, the more hold delay their inputs need, and the
+later the gate's enable arrives. route-bank-8 keeps those port nets from repair: the
+lanes gate then met its enable without the routed repair's buffer and the lane registers
+came at 260.7 ps, but four input queue entry gates took one and their registers came
+last at 268.2 ps, 1.9 ps earlier than route-bank-6, with the flow's hold at FF down to
++1.9 ps. Why those four enables fall under 5 ps was not traced. The flow keeps route-bank-6's setting alone; the branch target stays at 220 ps and no
+port net is kept from repair.
+
+What the insertion delay still needs
+------------------------------------
+
+Flat insertion delay is the top's pin arrival plus the partition's latest register
+behind it (256.3 ps in route-top-18, which is the partition-alone figure less about
+31 ps of the partition port's driving cell). With route-bank-6 the partition's latest
+is about 239 ps behind its pin, and with the five-step trunk the pins come about 9 ps
+later, so by these estimates the flat figure would be about 612 ps, against 600 ps.
+Meeting it needs about 15 ps more inside the partition. route-bank-7 and route-bank-8
+show that a lower branch target brings most groups to 256 ps or less, and that the
+last groups are then those whose clock gates take a delay buffer for their enables
+(the lanes gate, fed from the ports, and the input queue entries). Those enables need to meet with the gate where it stands,
+for instance with the gate moved down its branch towards its registers, or with the
+enable logic made faster, before the branch target can come down.
