@@ -82,7 +82,9 @@ commit of the bench run that showed it.
      - The spine's registers are balanced to the partition registers, using
        the latency in the partition's timing model.
      - insertion delay and skew script on flat timing
-     - passed: on flat timing of route-top-12 (release-run-1) the latest
+     - open again: release-run-5 reads 620.5 ps at SS, over the limit (run
+       records release_run_5 and clock_latency_trials). Passed earlier: on
+       flat timing of route-top-12 (release-run-1) the latest
        register reads 586.2 ps and the skew 86.7 ps at SS (limits 600 ps and
        100 ps), 412.0 ps and 65.1 ps at FF, and hold buffers take 1.98% of
        the top's cell area. The spine is balanced to the partition registers
@@ -98,7 +100,10 @@ commit of the bench run that showed it.
      - The SRAM clock pins are on their own branch about 50 ps ahead of the
        bank's registers.
      - hold-buffer area script on every routed run
-     - passed: partition at 6.8% of cell area (route-bank-2), top at 6.2%
+     - open again: the partition reads 8.09% in both revisions of
+       release-run-5, and 7.52% in trial route-bank-6 (run record
+       clock_latency_trials). Passed earlier: partition at 6.8% of cell
+       area (route-bank-2), top at 6.2%
        (route-top-8, commit c6688cf), with its scan chains in blocks of
        flops under one clock gate each; before that the top missed at 9.5%
        to 12.8% (route-top-2 to route-top-7), most of it on scan links
@@ -308,7 +313,10 @@ commit of the bench run that showed it.
      - Measure each step's transition with the clock transition check; the
        time-sync trunk's 160 um step reads 100.6 ps at SS in route-top-9.
      - ``checks/clock_transition.sh``
-     - passed: every clock pin of both levels and flat is at most 69.3 ps at
+     - open again: release-run-5 reads 82.1 ps at ``clock_trunk__4/A`` and
+       81.5 ps at a copied time-sync tap at SS; the trunk now takes five
+       steps, not yet routed (run record clock_latency_trials). Passed
+       earlier: every clock pin of both levels and flat is at most 69.3 ps at
        SS (route-bank-5, route-top-12), with the time-sync trunk stepped at
        80 um
 
@@ -438,7 +446,8 @@ commit of the bench run that showed it.
        items in ps (the routed trunk up to 25.2 ps over the top's share, the
        ECO -0.9 ps, 13.8 ps left to the limit, route-top-12 and eco-top-1).
        Flat latency is unchanged by the ECO within 1 ps (586.2 ps before,
-       585.3 ps after, at SS)
+       585.3 ps after, at SS; release-run-5: 620.5 ps before, 621.1 ps after,
+       both over the limit, row DR-5)
 
    * - R4-8
      - The section does not say how the scan shift clock reaches the partitions or

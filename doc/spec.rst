@@ -681,6 +681,18 @@ judged at SS, where it is largest (404.8 ps at FF, release-run-3). Earlier
 runs: route-top-12 332.1 to 355.2 ps at the pins and 586.2 ps at the latest
 register, route-top-14 331.7 to 369.2 ps and 600.2 ps.
 
+The budget is not met on the present RTL. In release-run-5 the pins are
+reached at 361.1 to 364.1 ps, 31 to 34 ps over the top's share, the
+partition's latest registers (the lane registers, behind the lanes gate
+and two delay buffers) stand 256.3 ps behind their pin, 26 ps over the
+partition's share, and flat timing reads 620.5 ps at SS (621.1 ps after the
+ECO). Run record ``clock_latency_trials`` traces both parts: the sign-off
+extraction's resistance of the trunk (below) and the delay buffers that the
+routed repair put ahead of clock gates for their enables. The flow since
+limits those buffers to gates within 5 ps of missing (17.6 ps off the
+partition's latest register in trial route-bank-6) and steps the trunk five
+times (about 9 ps more at the pins), about 612 ps by those trials' estimates.
+
 The top's share follows from the path length and the repeated wire's delay.
 From the clock pin at (3, 0) the trunk runs 171 um north to the spine's centre
 line and 339 um east to the centre, and the H-tree adds 257 um east or west
@@ -705,7 +717,11 @@ branch at 214 ps on the tree stage.
 M6 and M7 take only the widths of the kit's width table (0.032, 0.160, 0.288 um
 and up), and a double width breaks the rule that a width must not be an even
 multiple of the minimum (M6.W.3, M7.W.3). The trunk rule is therefore 0.160 um
-wide with double spacing, which cuts the wire resistance five times.
+wide with double spacing, which cuts the drawn wire's resistance five times.
+Sign-off's extraction does not see that: the kit's extraction rules hold one
+width a layer (0.032 um), so the trunk is extracted at the resistance of a
+minimum-width wire (``clock_trunk__3_net``: 2,092 ohm for about 128 um in
+route-top-18), and the rule gains only its spacing there.
 
 Clock band
 ~~~~~~~~~~
@@ -769,9 +785,14 @@ Clock transition
 
 Every pin of every clock net must see at most 80 ps at SS, TT and FF, which
 ``checks/clock_transition.sh`` judges in the partition, in the top and flat.
-The top's repeaters stand at most 160 um apart on the trunk and H-tree and
-80 um apart on the spine tree and on the time-sync trunk, which runs outside the
-clock band (its third 160 um step reached 100.6 ps at SS in route-top-9). In the
+The top's repeaters stand at most 160 um apart on the H-tree, 120 um apart on
+the core trunk (five steps of about 103 um: at the extracted resistance its
+128 um steps reached 82.1 ps at SS in route-top-18), and 80 um apart on the
+spine tree and on the time-sync trunk, which runs outside the clock band (its
+third 160 um step reached 100.6 ps at SS in route-top-9). Where the tree
+builder copies a tap buffer and places the copy at a far group of its sinks,
+the copy's input stretch gets repeaters at the same step (the time-sync tap's
+copy stood 119.7 um from its driver and reached 81.5 ps in route-top-18). In the
 partition the root wires take a repeater every 60 um, since the 98 um root wire
 to the north-middle tap reached 93.6 ps at the tap's input in one step
 (route-bank-2). The tree builder gives every subtree root the same buffer, so

@@ -84,8 +84,8 @@ clock behind their entry clock gates, 1,186 at the export queue slots, about
 smaller groups), 484 in the input queue and 246 in the write buffer.
 release-run-3 placed 4,639 hold buffers (6.40%) on the RTL before the mark
 wait change, which touches one gate of the lookup stage, so the rise to
-5,871 comes with a new placement and tree rather than with new logic. No
-run has tried to bring it down yet.
+5,871 comes with a new placement and tree rather than with new logic. The
+trials of ``runs/clock_latency_trials.rst`` took it down afterwards.
 
 Top, first pass
 ---------------
@@ -170,4 +170,67 @@ are this run's final images.
 The top's sign-off run (``signoff run signoff/fae_top.toml``) had passed 25
 checks when the session ended, slack (30 of 30 items), LVS, IR, power,
 electrical and corners among them; the DRC and the remaining checks had not
-finished, so the top is not signed off in this run.
+finished then. The fourth pass below ran it again whole.
+
+Fourth pass: the top's ECO revision and the remaining steps
+-----------------------------------------------------------
+
+In a later session, in the same clone and build folder, at commit 5ae9304
+(the later commits up to 99f0cb2 changed records and documents only),
+``make -j 4 signoff-steps SIGNOFF_RECORD=--record`` went on from the steps
+that had no result, from 00:13 to 03:48, and ``checks/ci_summary.sh`` then
+summed all four passes: 37 steps, 29 passed and 8 failed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Verdict
+     - Time (s)
+     - Note
+   * - signoff-fae_top
+     - SIGNOFF FAIL
+     - 3,907
+     - 28 passed (DRC, LVS, routing, IR 1.20%, slack 30 of 30 items with
+       setup +21.7 ps and hold +5.1 ps among them); fails only ``levels``,
+       which reads the partition base revision's FAIL
+   * - build-eco-fae_top
+     - PASS
+     - 8,243
+     - two repair rounds and a closing round; setup +17.3 ps at SS, hold
+       +3.6 ps at FF on the flow's extraction
+   * - eco-count-fae_top, eco-floorplan-fae_top, handoff-eco-fae_top
+     - PASS
+     - 45, 545, 804
+     - 943 of 51,846 instances touched (1.82%: 605 added, 338 resized), clock
+       network unchanged; floorplan 40 of 40 rules
+   * - figures-eco-fae_top
+     - PASS
+     - 87
+     - 38,693 cells, SLVT 12.20%, hold buffers 3.77%
+   * - scan-shift-eco
+     - PASS
+     - 596
+     - 107 chains at the top
+   * - flat-timing-eco
+     - FAIL
+     - 1,711
+     - setup +10.5 ps at SS, hold +4.5 ps at FF, skew 88.2 ps; insertion delay
+       621.1 ps at SS at ``u_bank6/key_q[116]`` against 600 ps
+   * - clock-transition-eco
+     - FAIL
+     - 1,422
+     - 82.1 ps at SS at ``clock_trunk__4/A`` (2 pins over 80 ps, top and
+       flat); the ECO keeps the clock tree
+   * - signoff-fae_top-eco
+     - SIGNOFF PASS
+     - 4,550
+     - 30 passed, ``frozen`` and ``levels`` among them; setup +17.3 ps at SS,
+       hold +5.1 ps at FF
+
+The eight failed steps: signoff-fae_bank (setup -4.6 ps), figures-fae_bank
+and figures-eco-fae_bank (hold buffers 8.09%), flat-timing and
+flat-timing-eco (insertion delay 620.5 and 621.1 ps), clock-transition and
+clock-transition-eco (82.1 ps), and signoff-fae_top (``levels``, from the
+partition's base). Each is on a pending row. ``runs/signoff.csv`` holds this
+run's recorded figures.

@@ -541,7 +541,7 @@ Area is cells and taps without SRAMs, in um2. Records are linked by name.
    * - release-run-5
      - both
      - 9b9e2cd, 5ae9304
-     - make signoff from a fresh clone on the RTL of b9fa67a, carried on after two mends of the top's routed repair: partition base SIGNOFF FAIL (setup only), ECO SIGNOFF PASS, hold buffers 8.09% in both; top routed with 0 markers (route-top-18), flat timing setup and hold clean, insertion delay 620.5 ps and clock transition 82.1 ps over their limits; top ECO not reached
+     - make signoff from a fresh clone on the RTL of b9fa67a, carried on after two mends of the top's routed repair and finished in a fourth pass: 37 steps, 29 passed; partition base SIGNOFF FAIL (setup only), ECO SIGNOFF PASS, hold buffers 8.09% in both; top base SIGNOFF FAIL on levels alone (route-top-18), top ECO SIGNOFF PASS (1.82% touched); flat setup and hold clean in both, insertion delay 620.5 / 621.1 ps and clock transition 82.1 ps over their limits
      - -4.6 (partition), +1.6 (partition ECO), +12.4 (top, flat)
      -
      - +4.9 (partition), +3.5 (top, flat)

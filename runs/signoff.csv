@@ -1,59 +1,59 @@
 name,figure,value
 fae_bank,bench_repeat_records_per_cycle,1
 fae_bank,bench_uniform_records_per_cycle,0.9242
-fae_bank,cell_area_um2,5281.14
+fae_bank,cell_area_um2,5292.69
 fae_bank,core_area_um2,20831.4
 fae_bank,die_area_um2,21465
 fae_bank,excepted_endpoints,0
 fae_bank,exceptions,2
-fae_bank,hold_slack_ns,0.004626
+fae_bank,hold_slack_ns,0.004928
 fae_bank,period_ns,1
-fae_bank,power_mw,29.133
-fae_bank,setup_slack_ns,0.006455
-fae_bank,synth_cells,25167
+fae_bank,power_mw,29.2715
+fae_bank,setup_slack_ns,-0.004638
+fae_bank,synth_cells,25311
 fae_bank,timed_endpoints,26550
-fae_bank,wire_length_um,277442
+fae_bank,wire_length_um,270226
 fae_bank-eco,bench_repeat_records_per_cycle,1
 fae_bank-eco,bench_uniform_records_per_cycle,0.9242
-fae_bank-eco,cell_area_um2,5319.72
+fae_bank-eco,cell_area_um2,5320.46
 fae_bank-eco,core_area_um2,20831.4
 fae_bank-eco,die_area_um2,21465
 fae_bank-eco,excepted_endpoints,0
 fae_bank-eco,exceptions,2
-fae_bank-eco,hold_slack_ns,0.005057
+fae_bank-eco,hold_slack_ns,0.005095
 fae_bank-eco,period_ns,1
-fae_bank-eco,power_mw,29.1764
-fae_bank-eco,setup_slack_ns,0.017967
-fae_bank-eco,synth_cells,25167
+fae_bank-eco,power_mw,29.2988
+fae_bank-eco,setup_slack_ns,0.001557
+fae_bank-eco,synth_cells,25311
 fae_bank-eco,timed_endpoints,26550
-fae_bank-eco,wire_length_um,278389
+fae_bank-eco,wire_length_um,270678
 fae_top,bench_repeat_records_per_cycle,1
 fae_top,bench_uniform_records_per_cycle,0.9242
-fae_top,cell_area_um2,6224.7
+fae_top,cell_area_um2,6264.37
 fae_top,core_area_um2,231582
 fae_top,die_area_um2,233928
 fae_top,excepted_endpoints,176
 fae_top,exceptions,18
-fae_top,hold_slack_ns,0.006299
+fae_top,hold_slack_ns,0.005069
 fae_top,max_delays_ns,1
 fae_top,period_ns,1
-fae_top,power_mw,248.403
-fae_top,setup_slack_ns,0.022972
-fae_top,synth_cells,23596
+fae_top,power_mw,249.837
+fae_top,setup_slack_ns,0.021721
+fae_top,synth_cells,23542
 fae_top,timed_endpoints,38656
-fae_top,wire_length_um,616044
+fae_top,wire_length_um,618822
 fae_top-eco,bench_repeat_records_per_cycle,1
 fae_top-eco,bench_uniform_records_per_cycle,0.9242
-fae_top-eco,cell_area_um2,6295.16
+fae_top-eco,cell_area_um2,6329.44
 fae_top-eco,core_area_um2,231582
 fae_top-eco,die_area_um2,233928
 fae_top-eco,excepted_endpoints,176
 fae_top-eco,exceptions,18
-fae_top-eco,hold_slack_ns,0.005191
+fae_top-eco,hold_slack_ns,0.005061
 fae_top-eco,max_delays_ns,1
 fae_top-eco,period_ns,1
-fae_top-eco,power_mw,248.827
-fae_top-eco,setup_slack_ns,0.005919
-fae_top-eco,synth_cells,23596
+fae_top-eco,power_mw,250.127
+fae_top-eco,setup_slack_ns,0.017342
+fae_top-eco,synth_cells,23542
 fae_top-eco,timed_endpoints,38656
-fae_top-eco,wire_length_um,616062
+fae_top-eco,wire_length_um,618652

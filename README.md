@@ -27,11 +27,12 @@ The RTL changed at commit b9fa67a: a register read of `BANK_MARK_WAITS` ahead
 of a mark no longer counts that mark, and the top's read responses are one
 slot of merge stage 0's round robin, so a steady stream of top register reads
 no longer starves banks 0 and 4 (tests `mark_wait_order` and `read_starve`,
-which fail on the RTL before it). Both levels were laid out again in
-release-run-5 (run record `runs/release_run_5.rst`), a `make signoff` from a
-fresh clone of commit 9b9e2cd that went on at commit 5ae9304 after two mends
-of the top's routed repair stage. Figures below are release-run-5's unless a
-cell names another run.
+which fail on the RTL before it). Both levels were laid out again in both
+revisions in release-run-5 (run record `runs/release_run_5.rst`), a `make
+signoff` from a fresh clone of commit 9b9e2cd that went on at commit 5ae9304
+after two mends of the top's routed repair stage, and whose last pass, in the
+same clone, built the top's ECO revision and ran the sign-off steps that were
+left. Figures below are release-run-5's unless a cell names another run.
 
 - Partition, base revision: SIGNOFF FAIL on one check, setup at SS by
   -4.6 ps on 2 of 13,077 endpoints (a port path through six hold buffers);
@@ -40,32 +41,52 @@ cell names another run.
   `partition_base_setup` and `partition_hold_buffers`.
 - Partition, ECO revision: SIGNOFF PASS (setup +1.6 ps, hold +5.1 ps, 463 of
   38,636 instances touched, 1.20%); hold buffers 8.09%, the same miss.
-- Top: the routed repair stage now keeps the wires of the clock nets routed
+- Top, base revision (route-top-18): sign-off passes 28 checks, DRC, LVS,
+  routing, IR (1.20%) and slack (30 of 30 items; setup +21.7 ps, hold
+  +5.1 ps) among them, and fails only `levels`, which reads the partition
+  base revision's FAIL. Flat timing: setup +12.4 ps at SS, hold +3.5 ps at
+  FF, skew 87.1 ps, but insertion delay 620.5 ps at SS against 600 ps, and
+  the clock transition check fails with 82.1 ps at `clock_trunk__4/A` and
+  81.5 ps at `clone_1_clock_ts_trunk__5/A` at SS against 80 ps. Pending rows
+  `top_insertion_delay` and `top_clock_transition`.
+- Top, ECO revision: SIGNOFF PASS (30 checks, setup +17.3 ps, hold +5.1 ps,
+  `frozen` and `levels` among them, the latter on the partition's ECO
+  revision); 943 of 51,846 instances touched (1.82%), clock
+  network unchanged. Flat timing: setup +10.5 ps at SS, hold +4.5 ps at FF,
+  skew 88.2 ps, insertion delay 621.1 ps; clock transition 82.1 ps (the ECO
+  keeps the clock tree as it is): the project's own checks miss the same two
+  targets as in the base revision, so this revision is not signed off at its
+  targets either.
+- Top: the routed repair stage keeps the wires of the clock nets routed
   first, as the specification's Clock band section asks, but in release-run-5
   the router stopped twice where it came to repair kept clock nets at the
   clock band's north edge (DRT-0255). The stage then runs again with every
-  clock net rerouted with the signal nets, as before, and names the clock
-  nets that differ from their own route. So the kept clock route is not met
-  at the top (pending row `clock_first_wires`).
-- Top, base revision (route-top-18): routed with 0 markers; 14 of the 20
-  clock-first nets differ from their own route after the routed repair.
-  Flat timing: setup +12.4 ps at SS, hold +3.5 ps at FF, skew 87.1 ps, but
-  insertion delay 620.5 ps at SS against 600 ps, and the clock transition
-  check fails at `clock_trunk__4/A` with 82.1 ps at SS against 80 ps. The
-  partition clock pins are reached at 361.1 to 364.1 ps and the partition's
-  registers 214.7 ps (mean) and 256.3 ps (latest) behind them, 22 ps more
-  than in release-run-3. Pending rows `top_insertion_delay` and
-  `top_clock_transition`. Its sign-off run had passed 25 checks (slack 30 of 30 items, LVS, IR, power, electrical, corners among them) when the session ended, with the DRC and the remaining checks not finished, so the top is not signed off.
-- Top, ECO revision: not built in this session (the run was stopped at the
-  session's end while the top ECO ran), so the top's ECO revision on the
-  present RTL is open.
+  clock net rerouted with the signal nets, and names the clock nets that
+  differ from their own route (14 of 20 in route-top-18). So the kept clock
+  route is not met at the top (pending row `clock_first_wires`).
+- Flow after release-run-5 (commit 6ad3e38), not yet laid out through both
+  levels: the partition's routed repair puts its delay buffer only ahead of
+  clock gates within 5 ps of missing their enable, and the top's core trunk
+  takes five steps, with repeaters on a tap that the tree builder copies.
+  From release-run-5's databases (run record `runs/clock_latency_trials.rst`):
+  the partition's hold buffers fell to 7.52% and its latest register came
+  17.6 ps earlier (route-bank-6, a trial from its detailed route), and the
+  trunk's slews fell from 55 to 41 ps on the tree stage's estimate, with the
+  partition pins 8.7 ps later (route-top-19, a trial to global route). The
+  same record shows why the insertion delay is still about 12 ps over by
+  these estimates: sign-off's extraction gives the wide trunk the resistance
+  of a minimum-width wire, so the top's share is near its least at about
+  360 ps, and the partition's latest registers sit behind clock gates that
+  take delay buffers for their enables.
 
 - Tool item: sign-off reads one Liberty a corner for a partition, the late
   one, so its early reading of paths from partition outputs stays optimistic
   by up to 17.2 ps at SS; the flow reads early and late models, and flat
   timing stands in for sign-off there (pending row `partition_model_outputs`).
-  The row was tried again with signoff 1.6d: `[[macro]]` still takes one
-  Liberty file a corner, and a corner's `extra_lib` loads no early library.
+  Tried again with signoff 1.6d in the session of release-run-5's last pass:
+  a list of two files for a corner under `[[macro]]` validates, but sign-off's
+  timing script reads each file of it with a plain `read_liberty`, with no
+  early or late role.
 
 Open items are in `signoff/pending`. Figures in the table name their run.
 
@@ -74,23 +95,23 @@ Open items are in `signoff/pending`. Figures in the table name their run.
 | Uniform throughput | at least 0.8 records/cycle | 0.924 | signoff bench, release-run-5 | same RTL |
 | Repeated-record throughput | 1.0 records/cycle | 1.000 | signoff bench, release-run-5 | same RTL |
 | Commit latency | at most 13 cycles | 12 (four keys in one bank), 9 (one key) | `checks/commit_latency.sh`, release-run-5 | same RTL |
-| Cells as placed | about 200,000 | 323,584: eight partitions of 35,687 (logic 23,407, clock tree 1,442, repair 4,967, hold 5,871) and the top 38,088 (logic 22,294, clock tree 1,814, repair 11,058, hold 2,922). The plan counted synthesized cells only | `checks/design_figures.sh`, release-run-5 | partition 35,902 (release-run-5); top open |
+| Cells as placed | about 200,000 | 323,584: eight partitions of 35,687 (logic 23,407, clock tree 1,442, repair 4,967, hold 5,871) and the top 38,088 (logic 22,294, clock tree 1,814, repair 11,058, hold 2,922). The plan counted synthesized cells only | `checks/design_figures.sh`, release-run-5 | partition 35,902, top 38,693 (release-run-5) |
 | Partition cells | about 23,000 | 25,311 synthesized with scan ports | signoff size, release-run-5 | frozen |
 | Partition setup at SS, hold at FF | clean | **SIGNOFF FAIL**: setup -4.6 ps (2 endpoints), hold +4.9 ps | release-run-5 | SIGNOFF PASS (+1.6 ps, +5.1 ps with 10 ps uncertainty), release-run-5 |
-| Top setup at SS, hold at FF | clean | slack passes in sign-off (30 of 30 items); the run did not finish (DRC and other checks) | release-run-5 | open (release-run-3 on the RTL before b9fa67a: +5.9 ps, +5.2 ps) |
-| Flat timing, SS and FF, both modes | clean | setup +12.4 ps (SS), hold +3.5 ps (FF) | `checks/flat_timing.sh`, release-run-5 | open |
-| Max transition, clock | 80 ps | **82.1 ps** at SS at `clock_trunk__4/A` (top and flat); 79.5 ps TT, 79.2 ps FF | `checks/clock_transition.sh`, release-run-5 | open |
-| Insertion delay, skew | at most 600 ps, 100 ps | **620.5 ps**, 87.1 ps at SS (436.0 ps, 46.0 ps at FF) | `checks/flat_timing.sh`, release-run-5 | open |
+| Top setup at SS, hold at FF | clean | +21.7 ps, +5.1 ps (sign-off slack, 30 of 30 items); the top's verdict is FAIL on `levels` alone, from the partition's base | release-run-5 | SIGNOFF PASS: +17.3 ps, +5.1 ps (release-run-5) |
+| Flat timing, SS and FF, both modes | clean | setup +12.4 ps (SS), hold +3.5 ps (FF) | `checks/flat_timing.sh`, release-run-5 | setup +10.5 ps, hold +4.5 ps (release-run-5) |
+| Max transition, clock | 80 ps | **82.1 ps** at SS at `clock_trunk__4/A` and 81.5 ps at `clone_1_clock_ts_trunk__5/A` (top and flat); 79.5 ps TT, 79.2 ps FF | `checks/clock_transition.sh`, release-run-5 | **82.1 ps**, the tree unchanged (release-run-5) |
+| Insertion delay, skew | at most 600 ps, 100 ps | **620.5 ps**, 87.1 ps at SS (436.0 ps, 46.0 ps at FF) | `checks/flat_timing.sh`, release-run-5 | **621.1 ps**, 88.2 ps at SS (release-run-5) |
 | Partition utilization | 53% routed | 52.79% on 159 x 135 um | `checks/design_figures.sh`, release-run-5 | 52.92%, SIGNOFF PASS (release-run-5) |
 | Outline | 2:1 top, 12 um channels | 684 x 342 um, partitions 159 x 135 um | floorplan rules, release-run-5 | frozen, equal to the base's |
-| SLVT share | at most 28% per level | 8.13% partition, 11.43% top | `checks/design_figures.sh`, release-run-5 | 8.68% partition (release-run-5); top open |
-| Hold buffers | under 8% of cell area | **8.09%** partition, 3.40% top | `checks/design_figures.sh`, release-run-5 | **8.09%** partition (release-run-5); top open |
-| Static IR drop | 2% per rail in all | partition 0.37% (its share 0.7%) | sign-off ir, release-run-5 | partition 0.37% (release-run-5) |
-| Routing, DRC, LVS | clean | partition: routing, DRC and LVS pass in sign-off; top: 0 router markers | release-run-5 | partition: pass (release-run-5) |
-| Floorplan and scan rules | all rules | 35 of 35 partition, 37 of 37 top | `checks/floorplan_rules.tcl`, release-run-5 | 38 of 38 partition (release-run-5) |
+| SLVT share | at most 28% per level | 8.13% partition, 11.43% top | `checks/design_figures.sh`, release-run-5 | 8.68% partition, 12.20% top (release-run-5) |
+| Hold buffers | under 8% of cell area | **8.09%** partition, 3.40% top | `checks/design_figures.sh`, release-run-5 | **8.09%** partition, 3.77% top (release-run-5) |
+| Static IR drop | 2% per rail in all | partition 0.37% (its share 0.7%), top 1.20% | sign-off ir, release-run-5 | partition 0.37%, top 1.20% (release-run-5) |
+| Routing, DRC, LVS | clean | pass in sign-off at both levels | release-run-5 | pass in sign-off at both levels (release-run-5) |
+| Floorplan and scan rules | all rules | 35 of 35 partition, 37 of 37 top | `checks/floorplan_rules.tcl`, release-run-5 | 38 of 38 partition, 40 of 40 top (release-run-5) |
 | Mutants | 26 of 30, 14 of 20 in control | partition 30 of 30, 18 of 20 in control; top 29 of 30, 20 of 20; three survivors argued equivalent in doc/verification.rst | signoff mutants, commit 9b9e2cd | same RTL |
 | Coverage | 90% lines and branches | passes at both levels | signoff coverage, commit 9b9e2cd | same RTL |
-| ECO instances touched | at most 4% per level | | | 463 of 38,636 (1.20%) partition (release-run-5); top open |
+| ECO instances touched | at most 4% per level | | | 463 of 38,636 (1.20%) partition, 943 of 51,846 (1.82%) top (release-run-5) |
 
 ## Release
 
@@ -99,15 +120,20 @@ release-run-1 (74c7471) failed 5 steps, release-run-2 (d45c0a9) lost the
 top's detailed route to the out-of-memory killer, release-run-3 (4598e22)
 failed one step on a pending row that it had emptied, release-run-4
 (ca243b9) lost the top's detailed route to one marker, and release-run-5
-(9b9e2cd, carried on at 5ae9304) laid out both levels on the present RTL
-with the misses listed in Status, and did not reach the top's ECO revision.
-Open items: the misses of release-run-5 (partition base setup, partition
-hold buffer share, top insertion delay and clock transition, the kept
-clock-first wires in the top's routed repair), the top's ECO revision on the
-present RTL, and the tool row `partition_model_outputs`. A run takes about
-4 h 15 min, must be started first in a session, and must have the machine
-to itself: a top detailed route takes about 22 GB of the 47 GB, and a top
-sign-off about 17 GB.
+(9b9e2cd, carried on at 5ae9304) ran all 37 steps on the present RTL in four
+passes: 29 passed and 8 failed, each on a pending row (the partition's base
+setup and its hold buffer share in both revisions, the top's insertion delay
+and clock transition in both revisions, and the top base's `levels`, which
+reads the partition base's FAIL). Both ECO revisions are SIGNOFF PASS. The
+flow has changed since (commit 6ad3e38) against four of those misses and has
+not been laid out through both levels yet. Open items: the misses above, the
+kept clock-first wires in the top's routed repair, and the tool row
+`partition_model_outputs`. By release-run-5's step times a run takes about
+6 h 30 min along its longest chain (partition build 74 min, top build about
+90 min, top ECO 137 min, top ECO sign-off 76 min), so it must be started
+first in a session and must have the machine to itself: a top
+detailed route takes about 22 GB of the 47 GB, and a top sign-off about
+17 GB.
 
 ## RTL freeze
 
