@@ -69,8 +69,43 @@ From the estimate to the routed design, ``clock_trunk__4/A`` rose from 55.3 to
 partition pins come 8.7 ps later, and the tree report's insertion figure 15.9 ps
 later. The run went on through global route (``make grt``), which it passed with 0
 overflow, worst setup -60.7 ps and hold +4.1 ps after the stage's repair (route-top-18:
--65.1 ps and +3.0 ps) and 528 hold buffers from that repair (415). It was not detail
-routed.
+-65.1 ps and +3.0 ps) and 528 hold buffers from that repair (415).
+
+It was then detail routed in a later step of the same session (``make final``, with
+release-run-5's partition views). The clock nets' own route and the route of the
+other nets left 0 markers, and the latter rerouted 2 of the 21 clock nets at markers
+(``clock_trunk__3_net`` and ``clock_htree_0_2_net``). On the detailed route's
+extraction (``5_2_route.spef``, before the routed repair), late at SS:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pin
+     - route-top-18, ``5_2_route``
+     - route-top-19, ``5_2_route``
+   * - ``clock_trunk__2/A`` to ``__5/A``
+     - 54.0 to 90.4 ps (``__2`` to ``__4``)
+     - 15.4 to 52.1 ps
+   * - Time-sync tap and its copy
+     - 70.1 and 82.5 ps
+     - 63.6 and 22.2 ps (the copy's repeater 39.8 ps)
+   * - ``clock_htree_0_1/A``, ``clock_htree_1_1/A``
+     - 60.8, 70.2 ps
+     - 62.3, 62.9 ps
+   * - ``u_bank0/clk``, ``u_bank6/clk``
+     - 374.6, 379.4 ps
+     - 343.6, 348.0 ps
+
+route-top-18's detailed route had run ``clock_trunk__2_net`` 122 um on M2, which its
+routed repair put back on M6, so its final pins read 361.1 to 364.1 ps.
+
+The routed repair kept 19 of the 21 clock wires and stopped after 1,959 s with
+DRT-0206 (a connectivity error) on the kept ``clock_trunk__4_net``, at a via stack at
+x = 338.1 um on the clock band's centre line, a third way for the kept wires to stop
+the stage after release-run-5's two DRT-0255 (pending row ``clock_first_wires``). The
+flow then ran the stage again with every clock net rerouted (``5_3_repair_again.log``);
+that run had not finished when this record was written, so route-top-19 has no final
+figures.
 
 Partition routed repair trials
 ------------------------------

@@ -72,7 +72,11 @@ left. Figures below are release-run-5's unless a cell names another run.
   the partition's hold buffers fell to 7.52% and its latest register came
   17.6 ps earlier (route-bank-6, a trial from its detailed route), and the
   trunk's slews fell from 55 to 41 ps on the tree stage's estimate, with the
-  partition pins 8.7 ps later (route-top-19, a trial to global route). The
+  partition pins 8.7 ps later (route-top-19, a trial). Routed, before its
+  routed repair, route-top-19's trunk pins read at most 52.1 ps and its
+  partition pins 343.6 to 348.0 ps; its routed repair stopped with the kept
+  clock wires (DRT-0206 on `clock_trunk__4_net`), and the rerun with every
+  clock net rerouted did not finish in the session. The
   same record shows why the insertion delay is still about 12 ps over by
   these estimates: sign-off's extraction gives the wide trunk the resistance
   of a minimum-width wire, so the top's share is near its least at about
