@@ -103,9 +103,16 @@ The routed repair kept 19 of the 21 clock wires and stopped after 1,959 s with
 DRT-0206 (a connectivity error) on the kept ``clock_trunk__4_net``, at a via stack at
 x = 338.1 um on the clock band's centre line, a third way for the kept wires to stop
 the stage after release-run-5's two DRT-0255 (pending row ``clock_first_wires``). The
-flow then ran the stage again with every clock net rerouted (``5_3_repair_again.log``);
-that run had not finished when this record was written, so route-top-19 has no final
-figures.
+flow then ran the stage again with every clock net rerouted (``5_3_repair_again.log``):
+0 markers, 17 of 21 clock nets differ from their own route, and the Vt swap stage read
+setup +20.5 ps and hold +3.4 ps. On the routed repair's extraction (``5_3_repair.spef``),
+late at SS: trunk pins 37.4 to 58.5 ps, the time-sync tap 64.2 ps and its copy 22.3 ps
+(the copy's repeater 39.4 ps), H-tree first level 58.0 and 60.7 ps, and the partition
+pins 363.3 to 370.1 ps, about 6 ps later than route-top-18's final 361.1 to 364.1 ps.
+With route-top-18's partition (256.3 ps behind the pin) that is about 626 ps of
+insertion delay, and with route-bank-6's (about 239 ps) about 609 ps. The closing and
+final stages were still running when this record was written; neither the clock
+transition check nor flat timing ran on route-top-19.
 
 Partition routed repair trials
 ------------------------------

@@ -589,7 +589,7 @@ Area is cells and taps without SRAMs, in um2. Records are linked by name.
    * - route-top-19 (trial)
      - fae_top
      - 5ae9304, trial settings in the record
-     - route-top-18's placement, tree stage with a five-step core trunk and a repeater on the time-sync tap's copy: trunk slews 40.4 to 41.5 ps (were 55.2 to 56.6 ps) on the tree stage's estimate; detailed route 0 markers, trunk slews 15.4 to 52.1 ps and partition pins 343.6 to 348.0 ps on its extraction (route-top-18 there: up to 90.4 ps and 379.4 ps); routed repair with the kept clock wires stopped on DRT-0206 at clock_trunk__4_net
+     - route-top-18's placement, tree stage with a five-step core trunk and a repeater on the time-sync tap's copy: trunk slews 40.4 to 41.5 ps (were 55.2 to 56.6 ps) on the tree stage's estimate; detailed route 0 markers, trunk slews 15.4 to 52.1 ps and partition pins 343.6 to 348.0 ps on its extraction (route-top-18 there: up to 90.4 ps and 379.4 ps); routed repair with the kept clock wires stopped on DRT-0206 at clock_trunk__4_net, and its rerun with every clock net rerouted left 0 markers, trunk pins 37.4 to 58.5 ps and partition pins 363.3 to 370.1 ps; closing and final stages not finished in the session
      - -60.7 (global route, estimated)
      -
      - +4.1 (global route)

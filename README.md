@@ -75,8 +75,10 @@ left. Figures below are release-run-5's unless a cell names another run.
   partition pins 8.7 ps later (route-top-19, a trial). Routed, before its
   routed repair, route-top-19's trunk pins read at most 52.1 ps and its
   partition pins 343.6 to 348.0 ps; its routed repair stopped with the kept
-  clock wires (DRT-0206 on `clock_trunk__4_net`), and the rerun with every
-  clock net rerouted did not finish in the session. The
+  clock wires (DRT-0206 on `clock_trunk__4_net`), and its rerun with every
+  clock net rerouted read at most 64.2 ps on the trunk and time-sync taps and
+  363.3 to 370.1 ps at the partition pins on its extraction (the clock
+  transition check and flat timing did not run on it). The
   same record shows why the insertion delay is still about 12 ps over by
   these estimates: sign-off's extraction gives the wide trunk the resistance
   of a minimum-width wire, so the top's share is near its least at about
