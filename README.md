@@ -79,7 +79,7 @@ left. Figures below are release-run-5's unless a cell names another run.
   clock net rerouted read at most 64.2 ps on the trunk and time-sync taps and
   363.3 to 370.1 ps at the partition pins on its extraction (the clock
   transition check and flat timing did not run on it). The
-  same record shows why the insertion delay is still about 12 ps over by
+  same record shows why the insertion delay is still about 9 to 12 ps over by
   these estimates: sign-off's extraction gives the wide trunk the resistance
   of a minimum-width wire, so the top's share is near its least at about
   360 ps, and the partition's latest registers sit behind clock gates that
