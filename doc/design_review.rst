@@ -545,7 +545,11 @@ commit of the bench run that showed it.
        base's to 0.1 um, the partition pins move by -1.0 to +0.1 ps and the
        latest register on flat timing by -0.3 ps. The incremental routes
        did change the wire elements of 54 of the 1,221 clock nets at pins
-       beside new cells (``make eco-count``'s information line)
+       beside new cells (``make eco-count``'s information line). In
+       release-run-6 the top ECO sign-off's frozen check passes 4 of 4
+       items, ``make eco-count`` finds 0 of 1,106 clock nets and 0 of 9,889
+       clock cells and sinks changed, and the flat insertion delay moves
+       from 589.8 to 587.7 ps
 
    * - R5-6
      - A routing order that depends on run history may not repeat, and the

@@ -135,14 +135,14 @@ Top, base revision (route-top-20)
        (9 of 28,406 compare points on random cycles, the crossbar queue bits
        that were undecided before as well)
 
-The top's ECO revision, its sign-off and the ECO steps after it were still
-running when this record was written. At 11:53, while the top's ECO revision
-was being built, ``signoff/fae_top.toml`` and ``signoff/fae_top_eco.toml`` of
-commit 4584223 (the ``[[retimed]]`` entry above) were checked out into the
-clone; no flow, script, constraint or RTL file differs between 0631257 and
-that commit, so the builds are unaffected, and the top ECO revision's sign-off
-reads the new configuration. The top base revision's sign-off had started
-before, with the configuration of 0631257.
+At 11:53, while the top's ECO revision was being built, ``signoff/fae_top.toml``
+and ``signoff/fae_top_eco.toml`` of commit 4584223 (the ``[[retimed]]`` entry
+above) were checked out into the clone; no flow, script, constraint or RTL
+file differs between 0631257 and that commit, so the builds are unaffected.
+The top base revision's sign-off had started before, with the configuration
+of 0631257. The top ECO revision's sign-off, which read the new
+configuration, was stopped unfinished at the end of that session (all its
+checks but DRC had passed).
 
 Top base revision with the configuration of 4584223
 ---------------------------------------------------
@@ -191,7 +191,48 @@ Top, ECO revision
      - 1,061
      - 18 sessions; at most 69.6 ps at SS (partition and flat), 62.3 ps at the
        top
-   * - signoff-fae_top-eco, eco-floorplan-fae_top
-     - running
+   * - eco-floorplan-fae_top
+     - PASS
+     - 565
      -
-     - still running at the end of the session that wrote this record
+   * - signoff-fae_top-eco
+     - SIGNOFF PASS
+     - 5,304
+     - second pass (below): 30 passed; setup +17.0 ps at SS, hold +5.2 ps
+       at FF, IR drop 1.19%, 0 DRC violations
+
+Second pass: the two top sign-off steps
+---------------------------------------
+
+In the next session, in the same clone and build folder, with the
+configuration of commit 4584223 checked out as above, the result lines of
+``signoff-fae_top`` (FAIL) and of the unfinished ``signoff-fae_top-eco`` were
+taken out of ``build/make-signoff/results`` (the first pass's logs are kept
+beside the run), and both steps were run again by their make targets with
+``SIGNOFF_RECORD=--record``, side by side (the ECO step with the base step's
+stamp marked old, ``make -o``, so that both started at once):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Verdict
+     - Time (s)
+     - Note
+   * - signoff-fae_top
+     - SIGNOFF PASS
+     - 5,171
+     - 29 passed (rtl 7 of 7 items); setup +15.3 ps at SS, hold +6.1 ps at
+       FF, clock latency 516.7 ps and skew 39.0 ps on the top's own
+       registers, IR drop 1.19%, 0 DRC violations
+   * - signoff-fae_top-eco
+     - SIGNOFF PASS
+     - 5,304
+     - 30 passed (frozen 4 of 4 items); setup +17.0 ps at SS, hold +5.2 ps
+       at FF, clock latency 514.4 ps, IR drop 1.19%, 0 DRC violations
+
+``checks/ci_summary.sh build/make-signoff/results``: 37 passed, 0 failed.
+Both revisions sign off at both levels on this run's layouts, and every own
+check passes on them. The run is not a clean pass of ``make signoff``: two
+sign-off configuration files changed during it, and its two top sign-off
+steps ran a second time.

@@ -625,10 +625,10 @@ Area is cells and taps without SRAMs, in um2. Records are linked by name.
    * - release-run-6
      - both
      - 0631257
-     - make signoff from a fresh clone: partition base and ECO SIGNOFF PASS (route-bank-10, hold buffers 6.87%, latest register 253.4 ps from the partition port); top base route-top-20 built, flat timing functional mode clean with 589.8 ps of insertion delay and 58.6 ps of skew, clock transition at most 69.5 ps; top base sign-off fails rtl alone on 2 registers and is SIGNOFF PASS with the [[retimed]] entry of 4584223 (a run outside make signoff); top ECO 1.27% touched, flat timing clean with 587.7 ps; top ECO sign-off not finished
-     - +8.2 (partition), +18.6 (partition ECO), +12.4 (top, flat)
+     - make signoff from a fresh clone: partition base and ECO SIGNOFF PASS (route-bank-10, hold buffers 6.87%, latest register 253.4 ps from the partition port); top base route-top-20 built, flat timing functional mode clean with 589.8 ps of insertion delay and 58.6 ps of skew, clock transition at most 69.5 ps; top base sign-off failed rtl alone on 2 registers, and with the [[retimed]] entry of 4584223 both top sign-off steps, run again in the same clone, are SIGNOFF PASS (base +15.3 / +6.1 ps, ECO +17.0 / +5.2 ps); top ECO 1.27% touched, flat timing clean with 587.7 ps; 37 of 37 steps pass
+     - +8.2 (partition), +18.6 (partition ECO), +15.3 (top), +17.0 (top ECO), +12.4 (top, flat)
      -
-     - +5.2 (partition), +5.2 (top, flat)
+     - +5.2 (partition), +6.1 (top), +5.2 (top ECO), +5.2 (top, flat)
      - 0
      - 0
      - 5,215.2 (partition)

@@ -44,16 +44,16 @@ fae_top,timed_endpoints,38656
 fae_top,wire_length_um,617454
 fae_top-eco,bench_repeat_records_per_cycle,1
 fae_top-eco,bench_uniform_records_per_cycle,0.9242
-fae_top-eco,cell_area_um2,6329.44
+fae_top-eco,cell_area_um2,6252.3
 fae_top-eco,core_area_um2,231582
 fae_top-eco,die_area_um2,233928
 fae_top-eco,excepted_endpoints,176
 fae_top-eco,exceptions,18
-fae_top-eco,hold_slack_ns,0.005061
+fae_top-eco,hold_slack_ns,0.005232
 fae_top-eco,max_delays_ns,1
 fae_top-eco,period_ns,1
-fae_top-eco,power_mw,250.127
-fae_top-eco,setup_slack_ns,0.017342
+fae_top-eco,power_mw,248.032
+fae_top-eco,setup_slack_ns,0.017033
 fae_top-eco,synth_cells,23542
 fae_top-eco,timed_endpoints,38656
-fae_top-eco,wire_length_um,618652
+fae_top-eco,wire_length_um,617185

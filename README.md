@@ -23,11 +23,16 @@ The design is **not signed off**, and release 1.0 is not declared. The design
 is signed off only when one `make signoff` from a clean checkout with an empty
 build folder passes every step for both revisions at both levels.
 
-Both levels are being laid out again on the present RTL (commit b9fa67a) and
-flow (commit 0631257) by release-run-6, a `make signoff` from a fresh clone of
-commit 0631257 (run record `runs/release_run_6.rst`). Figures below are
-release-run-6's unless a cell names another run; where a step has not run yet,
-the cell says so and gives release-run-5's figure on the flow before.
+Both levels are laid out on the present RTL (commit b9fa67a) and flow (commit
+0631257) by release-run-6, a `make signoff` from a fresh clone of commit
+0631257 (run record `runs/release_run_6.rst`), and both revisions sign off at
+both levels on its layouts: SIGNOFF PASS for the partition and the top, base
+and ECO, and all 37 steps pass. It is not yet the clean pass that the design
+needs: the top's sign-off configuration changed during the run (commit
+4584223, below), and its two top sign-off steps ran a second time in the same
+clone. release-run-7, a `make signoff` from a fresh clone of commit 7bda920,
+is running for that clean pass. Figures below are release-run-6's unless a
+cell names another run.
 
 The flow of 0631257 mends the partition's clock tree, whose delay buffers had
 made its latest registers late (run record `runs/clock_latency_trials.rst`):
@@ -53,28 +58,21 @@ tap that the tree builder copies (commit 6ad3e38).
   The clock transition check passes at every corner: at most 62.4 ps at SS at
   the top and 69.5 ps flat (release-run-5: 82.1 ps). Hold buffers 3.79%, SLVT
   8.93%. Flat timing and the clock transition check pass in both modes at
-  every corner. Its sign-off, run by release-run-6 with the configuration of
-  0631257, is SIGNOFF FAIL on `rtl` alone: 28 checks pass, among them slack
-  (30 of 30 items; setup +15.3 ps at SS, hold +6.1 ps at FF), DRC, LVS,
-  routing, IR and `levels` (on the partition's PASS). `rtl` fails on 2 of
-  8,552 registers, `u_merge1.u_up_buffer.entry[183]` and `[367]`, which load
-  merge stage 0's up buffer bits 183 and 367; those only ever load the
-  constant top bit of the read responses' beat type, and synthesis replaces
-  them by that constant, so the check found no partner for the registers
-  that load them. Commit 4584223 lists the two RTL registers under
-  `[[retimed]]`, and `signoff run --only rtl` with it passes 7 of 7 items on
-  route-top-20, and a whole `signoff run signoff/fae_top.toml` with that
-  configuration on route-top-20 (in a clone of the configuration, on
-  release-run-6's build folder, outside `make signoff`) is SIGNOFF PASS:
-  30 checks, setup +15.3 ps, hold +6.1 ps.
+  every corner. Sign-off: SIGNOFF PASS (29 checks; setup +15.3 ps at SS,
+  hold +6.1 ps at FF, IR drop 1.19%, 0 DRC violations), with the
+  configuration of commit 4584223, which lists under `[[retimed]]` the two
+  registers `u_merge1.u_up_buffer.entry[183]` and `[367]`: they load merge
+  stage 0's up buffer bits 183 and 367, which only ever load the constant top
+  bit of the read responses' beat type and which synthesis replaces by that
+  constant. With the configuration of 0631257 the same run's first sign-off
+  failed `rtl` alone on those two registers (28 checks passed).
 - Top, ECO revision (on route-top-20): built, 656 of 51,747 instances
   touched (1.27%: 336 added, 320 resized), clock network unchanged; hold
   buffers 3.88%, SLVT 9.72%. Flat timing passes in both modes at every
   corner: setup +13.2 ps at SS, hold +5.0 ps at FF, insertion delay 587.7 ps,
   skew 58.3 ps at SS; the clock transition check passes in all 18 sessions
-  (at most 69.6 ps at SS). Its sign-off (with the configuration of 4584223,
-  checked out into the run's clone) was still running at the end of the
-  session that wrote this README.
+  (at most 69.6 ps at SS). Sign-off: SIGNOFF PASS (30 checks; setup
+  +17.0 ps at SS, hold +5.2 ps at FF, IR drop 1.19%, 0 DRC violations).
 - Top: the routed repair stage keeps the wires of the clock nets routed
   first, as the specification's Clock band section asks, but where its router
   stops with them kept (release-run-5: DRT-0255 twice; route-top-19: DRT-0206),
@@ -86,9 +84,10 @@ tap that the tree builder copies (commit 6ad3e38).
   one, so its early reading of paths from partition outputs stays optimistic
   by up to 17.2 ps at SS; the flow reads early and late models, and flat
   timing stands in for sign-off there (pending row `partition_model_outputs`).
-  Tried again with signoff 1.6d in the session of release-run-6: `[[macro]]`
-  still takes one `lib` a corner, and a list of two files is read by plain
-  `read_liberty`, with no early or late role.
+  Tried again with signoff 1.6d in the sessions of release-run-6 and of its
+  second pass: `[[macro]]` still takes one `lib` a corner, a list of two files
+  is read by plain `read_liberty`, with no early or late role, and the
+  corner's `extra_lib` (for pads and own cells) gives none either.
 
 Open items are in `signoff/pending`. Figures in the table name their run.
 
@@ -100,17 +99,17 @@ Open items are in `signoff/pending`. Figures in the table name their run.
 | Cells as placed | about 200,000 | 315,413: eight partitions of 34,678 (logic 23,407, clock tree 1,390, repair 4,969, hold 4,912) and the top 37,989 (logic 22,293, clock tree 1,762, repair 10,703, hold 3,231). The plan counted synthesized cells only | `checks/design_figures.sh`, release-run-6 | partition 34,892, top 38,325 (release-run-6) |
 | Partition cells | about 23,000 | 25,311 synthesized with scan ports | signoff size, release-run-6 | frozen |
 | Partition setup at SS, hold at FF | clean | SIGNOFF PASS: +8.2 ps, +5.2 ps | release-run-6 | SIGNOFF PASS: +18.6 ps, +5.0 ps (release-run-6) |
-| Top setup at SS, hold at FF | clean | SIGNOFF PASS with the configuration of 4584223: +15.3 ps, +6.1 ps (30 of 30 items); with that of 0631257, FAIL on `rtl` alone (see Status) | release-run-6 | sign-off running (release-run-6) |
+| Top setup at SS, hold at FF | clean | SIGNOFF PASS: +15.3 ps, +6.1 ps (with the configuration of 4584223; see Status) | release-run-6 | SIGNOFF PASS: +17.0 ps, +5.2 ps (release-run-6) |
 | Flat timing, SS and FF, both modes | clean | setup +12.4 ps (SS), hold +5.2 ps (FF), both modes | `checks/flat_timing.sh`, release-run-6 | setup +13.2 ps, hold +5.0 ps (release-run-6) |
 | Max transition, clock | 80 ps | 69.5 ps at SS (partition and flat), 62.4 ps at the top | `checks/clock_transition.sh`, release-run-6 | 69.6 ps at SS (partition and flat), 62.3 ps at the top (release-run-6) |
 | Insertion delay, skew | at most 600 ps, 100 ps | 589.8 ps, 58.6 ps at SS (424.7 ps, 53.8 ps at FF) | `checks/flat_timing.sh`, release-run-6 | 587.7 ps, 58.3 ps at SS (release-run-6) |
 | Partition utilization | 53% routed | 52.42% on 159 x 135 um | `checks/design_figures.sh`, release-run-6 | 52.55%, SIGNOFF PASS (release-run-6) |
-| Outline | 2:1 top, 12 um channels | 684 x 342 um, partitions 159 x 135 um | floorplan rules, release-run-6 | partition frozen, equal to the base's (release-run-6) |
+| Outline | 2:1 top, 12 um channels | 684 x 342 um, partitions 159 x 135 um | floorplan rules, release-run-6 | partition and top frozen, equal to the base's (release-run-6) |
 | SLVT share | at most 28% per level | 8.15% partition, 8.93% top | `checks/design_figures.sh`, release-run-6 | 8.73% partition, 9.72% top (release-run-6) |
 | Hold buffers | under 8% of cell area | 6.87% partition, 3.79% top | `checks/design_figures.sh`, release-run-6 | 6.87% partition, 3.88% top (release-run-6) |
-| Static IR drop | 2% per rail in all | partition and top pass (sign-off ir) | sign-off ir, release-run-6 | partition passes (release-run-6) |
-| Routing, DRC, LVS | clean | pass in sign-off at both levels | release-run-6 | partition pass (release-run-6) |
-| Floorplan and scan rules | all rules | partition and top pass | `checks/floorplan_rules.tcl`, release-run-6 | partition passes (release-run-6) |
+| Static IR drop | 2% per rail in all | partition and top pass (sign-off ir; top 1.19%) | sign-off ir, release-run-6 | partition and top pass (top 1.19%, release-run-6) |
+| Routing, DRC, LVS | clean | pass in sign-off at both levels | release-run-6 | pass at both levels (release-run-6) |
+| Floorplan and scan rules | all rules | partition and top pass | `checks/floorplan_rules.tcl`, release-run-6 | partition and top pass (release-run-6) |
 | Mutants | 26 of 30, 14 of 20 in control | pass at both levels | signoff mutants, release-run-6 | same RTL |
 | Coverage | 90% lines and branches | passes at both levels | signoff coverage, release-run-6 | same RTL |
 | ECO instances touched | at most 4% per level | | | 457 of 37,627 (1.21%) partition, 656 of 51,747 (1.27%) top (release-run-6) |
@@ -122,17 +121,12 @@ top's detailed route to the out-of-memory killer, release-run-3 (4598e22)
 failed one step on a pending row that it had emptied, release-run-4
 (ca243b9) lost the top's detailed route to one marker, and release-run-5
 (9b9e2cd, carried on at 5ae9304) passed 29 of 37 steps on the present RTL.
-release-run-6 (0631257) is running: every partition step of both revisions
-passed, and of the top's steps the build, design figures, floorplan rules,
-hand-off, flat timing and clock transition passed, while its sign-off, with
-the configuration of 0631257, fails `rtl` on two registers that commit
-4584223 lists under `[[retimed]]` (see Status); with that configuration the
-same layout is SIGNOFF PASS. The top's ECO revision is built, and its flat
-timing, clock transition, design figures, instance count, scan shift and
-hand-off passed; its sign-off was still running at the end of the session
-that wrote this README. Open items: a run that
-passes every step, the kept clock-first wires in the top's routed repair, the
-ECO revision's figures, and the tool row `partition_model_outputs`. By
+release-run-6 (0631257) passed all 37 steps, both revisions SIGNOFF PASS at
+both levels, but only after the top's sign-off configuration changed during
+the run (commit 4584223) and its two top sign-off steps ran a second time
+(see Status). release-run-7, a fresh clone of 7bda920, is running. Open items: a run that
+passes every step, the kept clock-first wires in the top's routed repair, and
+the tool row `partition_model_outputs`. By
 release-run-6's step times a run takes about 7 h along its longest chain
 (partition build 60 min, top build 145 min, then the top's ECO and its
 sign-off, about 140 and 75 min in release-run-5), so it must be started first
