@@ -633,3 +633,15 @@ Area is cells and taps without SRAMs, in um2. Records are linked by name.
      - 0
      - 5,215.2 (partition)
      - release_run_6
+
+   * - release-run-7
+     - both
+     - 7bda920
+     - make signoff from a fresh clone, untouched: partition base and ECO and top base databases equal release-run-6's byte for byte; partition base and ECO and top base SIGNOFF PASS, flat timing clean (589.8 ps of insertion delay); 28 of 37 steps passed, top ECO build, its sign-off and checks still running at the session's end
+     - +8.2 (partition), +18.6 (partition ECO), +15.3 (top), +12.4 (top, flat)
+     -
+     - +5.2 (partition), +6.1 (top), +5.2 (top, flat)
+     - 0
+     - 0
+     - 5,215.2 (partition)
+     - release_run_7

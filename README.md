@@ -30,8 +30,14 @@ both levels on its layouts: SIGNOFF PASS for the partition and the top, base
 and ECO, and all 37 steps pass. It is not yet the clean pass that the design
 needs: the top's sign-off configuration changed during the run (commit
 4584223, below), and its two top sign-off steps ran a second time in the same
-clone. release-run-7, a `make signoff` from a fresh clone of commit 7bda920,
-is running for that clean pass. Figures below are release-run-6's unless a
+clone. release-run-7, a `make signoff` from a fresh clone of commit 7bda920
+(run record `runs/release_run_7.rst`), is that clean pass in progress: it
+repeats release-run-6's partition and top layouts byte for byte, and its
+first 28 of 37 steps passed untouched, among them SIGNOFF PASS for the
+partition in both revisions and for the top's base revision (setup +15.3 ps,
+hold +6.1 ps) and the top's flat timing. The top's ECO build, its sign-off
+and the top ECO checks had not finished when this README was written, and
+the run goes on in its clone. Figures below are release-run-6's unless a
 cell names another run.
 
 The flow of 0631257 mends the partition's clock tree, whose delay buffers had
@@ -124,7 +130,8 @@ failed one step on a pending row that it had emptied, release-run-4
 release-run-6 (0631257) passed all 37 steps, both revisions SIGNOFF PASS at
 both levels, but only after the top's sign-off configuration changed during
 the run (commit 4584223) and its two top sign-off steps ran a second time
-(see Status). release-run-7, a fresh clone of 7bda920, is running. Open items: a run that
+(see Status). release-run-7, a fresh clone of 7bda920, passed its first 28
+of 37 steps untouched, and its top ECO steps were still running. Open items: a run that
 passes every step, the kept clock-first wires in the top's routed repair, and
 the tool row `partition_model_outputs`. By
 release-run-6's step times a run takes about 7 h along its longest chain
