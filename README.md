@@ -66,11 +66,10 @@ tap that the tree builder copies (commit 6ad3e38).
   8.93%. Flat timing and the clock transition check pass in both modes at
   every corner. Sign-off: SIGNOFF PASS (29 checks; setup +15.3 ps at SS,
   hold +6.1 ps at FF, IR drop 1.19%, 0 DRC violations), with the
-  configuration of commit 4584223, which lists under `[[retimed]]` the two
-  registers `u_merge1.u_up_buffer.entry[183]` and `[367]`: they load merge
-  stage 0's up buffer bits 183 and 367, which only ever load the constant top
-  bit of the read responses' beat type and which synthesis replaces by that
-  constant. With the configuration of 0631257 the same run's first sign-off
+  configuration of commit 4584223, which lists under `[[retimed]]` merge
+  stage 0's up buffer registers `u_merge0.u_up_buffer.entry[183]` and
+  `[367]`, which only ever load the constant top bit of the read responses'
+  beat type and which synthesis replaces by that constant. With the configuration of 0631257 the same run's first sign-off
   failed `rtl` alone on those two registers (28 checks passed).
 - Top, ECO revision (on route-top-20): built, 656 of 51,747 instances
   touched (1.27%: 336 added, 320 resized), clock network unchanged; hold
