@@ -267,11 +267,11 @@ commit of the bench run that showed it.
        a partition output read up to 15.5 ps (SS, ``scan_out[3]``) and
        7.1 ps (FF, ``bex_valid``) optimistic on the model, and the late arcs
        up to 2.0 ps optimistic; flat timing holds the true figures. Passed
-       on a trial, open until a fresh-clone run: each corner now has a late
+       in release-run-7 (fresh clone of 7bda920): each corner has a late
        and an early library (``*_min.lib``) with shifted clock-to-output
-       tables, and on route-bank-5's database all 396 late and 396 early
-       output arcs equal flat timing within 0.001 ps at SS and FF (main
-       build, views of commit 486543a). Sign-off reads the late library
+       tables, and on route-bank-10's database all 396 late and 396 early
+       output arcs and the 732 setup and 732 hold arcs equal flat timing
+       within 0.001 ps at SS and FF, in both revisions. Sign-off reads the late library
        only, so its early reading of partition outputs stays optimistic, by
        up to 17.2 ps at SS and 8.6 ps at FF with the new late arcs; flat
        timing judges those paths
@@ -558,21 +558,16 @@ commit of the bench run that showed it.
      - Compare the partition pin arrivals of the trial and the release run at
        the pinned thread count.
      - ``scripts/clock_trunks.tcl`` on both runs
-     - failed in release-run-4, now open: the partition repeated byte for
-       byte (``6_final.odb`` and its views equal to release-run-3's, and
-       sign-off's record of 16 figures equal in both revisions), but the
-       top did not. Its tree repair stage's mirroring pass flipped two
-       time-sync trunk repeaters the other way, the global route moved, and
-       the detailed route left one M3 spacing marker (run record
-       release_run_4). Without the pass (commit 11e21ec, route-top-16) the
-       stage gave one database in six runs, but the trunk's first step
-       missed the 80 ps clock transition (83.3 ps at SS); the tree's own
-       cells are now mirrored by a rule that repeats (three runs, one
-       database); their trial route-top-17 (run record top_route_16)
-       repeated through the detailed route but its routed repair stopped
-       on the M3 spacing marker of release-run-4, at a scan-enable net on
-       the clock band's edge, so the routed stages need a marker repair
-       before the next fresh-clone run
+     - passed: release-run-7 (fresh clone of 7bda920) rebuilt release-run-6's
+       databases byte for byte at the pinned thread counts, at both levels
+       and in both revisions (``md5sum`` of each ``6_final.odb`` and of the
+       top's ``5_2_route.odb`` and ``5_3_repair.odb``), so every figure that
+       a script reads from them repeats; flat timing reads the partition
+       pins at 356.8 to 367.6 ps at SS in both runs. Earlier, release-run-4's
+       top did not repeat release-run-3's (a mirroring pass in the tree
+       repair stage flipped two time-sync trunk repeaters, run record
+       release_run_4); the tree's own cells are now mirrored by a rule that
+       repeats
 
    * - R5-7
      - The change has no routed figure behind it.

@@ -77,9 +77,9 @@ Notes on the views:
 * ``checks/model_inputs.sh`` times the partition's models against its
   routed netlist and SPEF, pin by pin: the setup and hold arcs of every
   input and the late and early clock-to-output arrivals of every output, at
-  SS and FF. On route-bank-5's database, with both libraries, every figure
-  equals flat timing within 0.001 ps (a trial in the main build, not a
-  fresh-clone run).
+  SS and FF. On route-bank-10's database (release-run-7, a fresh-clone run),
+  with both libraries, every figure equals flat timing within 0.001 ps in
+  both revisions.
 * Sign-off reads one Liberty for each corner of a macro, the late one, so
   its early reading of a path from a partition output rests on the late arc:
   with the late arcs that equal flat timing it is up to 17.2 ps (SS) and

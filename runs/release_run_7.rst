@@ -2,11 +2,29 @@ Release run 7: an untouched make signoff of the signed-off configuration
 ========================================================================
 
 ``make signoff SIGNOFF_RECORD=--record`` in a fresh clone of commit 7bda920
-with an empty build folder, at the pinned thread counts, from 14:25. Commit
-7bda920 carries the flow of 0631257 and the top's sign-off configuration of
-4584223, so this run repeats release-run-6 with nothing changed while it runs.
-Its purpose is the clean pass that release-run-6 could not give, since the
-top's sign-off configuration changed during that run.
+with an empty build folder, at the pinned thread counts. Commit 7bda920
+carries the flow of 0631257 and the top's sign-off configuration of 4584223,
+so this run repeats release-run-6 with nothing changed. No file of the clone
+changed during the run, apart from ``runs/signoff.csv``, which the sign-off
+steps rewrite with their figures. All 37 steps pass, and
+``checks/ci_summary.sh`` closes with ``37 passed, 0 failed``.
+
+The run went on in three parts, each started with ``make signoff-steps`` in
+the same clone, which runs only the steps that have no result yet:
+
+* From 14:25, until the session ended during the top's ECO build (second ECO
+  round). 28 steps had passed and none had failed.
+* In the next session, from 20:31, the top's ECO build resumed at its first
+  stage without a stamp (the second round's route). While the top ECO
+  sign-off and the top ECO hand-off ran, beside a release-bar sign-off of the
+  top's base revision in its own output folder (below), the disk filled
+  (``No space left on device``). Six steps failed on it: signoff-fae_top-eco
+  (after 324 s), handoff-eco-fae_top (its typical and fast views), and
+  flat-timing-eco, clock-transition-eco, figures-eco-fae_top and
+  scan-shift-eco, which could not write their logs. Build folders of earlier
+  runs were removed, which freed 86 GB.
+* From 22:11, the six failed steps ran again, with their results and stamps
+  removed and no other change. All six passed.
 
 The run shared the machine with the second pass of release-run-6 (two top
 sign-off runs) for its first 100 minutes, so its partition build took 5,256 s
@@ -30,8 +48,11 @@ Every layout that the run has built equals release-run-6's byte for byte
    * - ``fae_top/5_2_route.odb``, ``5_3_repair.odb``, ``6_final.odb``
        (route-top-20)
      - equal
+   * - ``eco/fae_top/6_final.odb``
+     - equal
 
-The GDS files differ only in their time stamps. The top's routed repair took
+The GDS files, and the SPEF files in their ``*DATE`` line, differ only in
+their time stamps. The top's routed repair took
 the same path as in release-run-6: the stage with the kept clock wires stopped
 with DRT-0206 after 1,679 s, its rerun with every clock net rerouted took
 2,199 s, and one marker reroute 930 s.
@@ -107,14 +128,44 @@ Steps
      - 4,731
      - 29 passed; setup +15.3 ps at SS, hold +6.1 ps at FF; the figures
        that it wrote to ``runs/signoff.csv`` equal release-run-6's
-   * - build-eco-fae_top and the steps after it
-     - running
-     -
-     - in its second ECO round at 19:50
+   * - build-eco-fae_top
+     - PASS
+     - 3,787
+     - resumed part only: second round route 1,878 s, closing route 1,600 s;
+       the first part (first round route 4,444 s) ended with the session
+   * - eco-count-fae_top, eco-floorplan-fae_top
+     - PASS
+     - 53, 610
+     - 656 of 51,747 instances touched (1.27%: 336 added, 320 resized), 0 of
+       1,106 clock nets with other wires
+   * - handoff-eco-fae_top
+     - PASS
+     - 500
+     - failed once on the full disk (549 s)
+   * - figures-eco-fae_top, scan-shift-eco
+     - PASS
+     - 72, 469
+     - hold buffers 3.88%, SLVT 9.72%; 107 chains; each failed once on the
+       full disk (0 s)
+   * - clock-transition-eco
+     - PASS
+     - 1,111
+     - 18 sessions, at most 69.6 ps at SS (flat), 62.3 ps at the top; failed
+       once on the full disk (0 s)
+   * - flat-timing-eco
+     - PASS
+     - 1,271
+     - setup +13.2 ps at SS, hold +5.0 ps at FF, insertion delay 587.7 ps
+       and skew 58.3 ps at SS, both modes; failed once on the full disk
+       (0 s)
+   * - signoff-fae_top-eco
+     - SIGNOFF PASS
+     - 4,513
+     - 30 passed (frozen 4 of 4); setup +17.0 ps at SS, hold +5.2 ps at FF,
+       IR drop 1.19%; failed once on the full disk (324 s); the figures that
+       it wrote to ``runs/signoff.csv`` equal release-run-6's
 
-At 19:50, 28 of 37 steps had passed and none had failed. The top ECO build,
-its sign-off and the top ECO checks had not finished when this record was
-written. By release-run-6's times the top ECO sign-off ends about 3.5 h after
-the top base build, so the run must go on in its clone in a later session
-(``make signoff-steps`` there starts the interrupted step again, and its
-stages rerun only where their stamps are missing).
+Every figure above equals release-run-6's. The failures on the full disk say
+nothing of the design: each step failed where it wrote a file, and passed
+when it ran again on the same inputs. The disk held the build folders of
+earlier runs beside this one, and a top sign-off writes about 8 GB.

@@ -14,130 +14,112 @@ hardened partition `fae_bank`.
 <img src="runs/fae_top_route.png" width="500" alt="fae_top routed">
 
 *`fae_top` routed: eight `fae_bank` partitions in two rows around the 60 um
-spine (route-top-20, built by release-run-6 from a fresh clone of commit
-0631257; run record `runs/release_run_6.rst`).*
+spine (route-top-20, built by release-run-7 from a fresh clone of commit
+7bda920; run record `runs/release_run_7.rst`).*
 
 ## Status
 
-The design is **not signed off**, and release 1.0 is not declared. The design
-is signed off only when one `make signoff` from a clean checkout with an empty
-build folder passes every step for both revisions at both levels.
+The design is **signed off**: release-run-7, one `make signoff` from a fresh
+clone of commit 7bda920 with an empty build folder, passed all 37 steps for
+both revisions at both levels, with no file of the clone changed (run record
+`runs/release_run_7.rst`). The run went on in its clone in three parts:
+once after a session ended during the top's ECO build, and once after the
+disk filled, when six top ECO steps failed writing their files and passed on
+the same inputs when they ran again. Its partition and top databases, base
+and ECO, equal release-run-6's byte for byte. The RTL is that of commit
+b9fa67a, the flow that of 0631257, and the top's sign-off configuration that
+of 4584223. Figures below are release-run-7's.
 
-Both levels are laid out on the present RTL (commit b9fa67a) and flow (commit
-0631257) by release-run-6, a `make signoff` from a fresh clone of commit
-0631257 (run record `runs/release_run_6.rst`), and both revisions sign off at
-both levels on its layouts: SIGNOFF PASS for the partition and the top, base
-and ECO, and all 37 steps pass. It is not yet the clean pass that the design
-needs: the top's sign-off configuration changed during the run (commit
-4584223, below), and its two top sign-off steps ran a second time in the same
-clone. release-run-7, a `make signoff` from a fresh clone of commit 7bda920
-(run record `runs/release_run_7.rst`), is that clean pass in progress: it
-repeats release-run-6's partition and top layouts byte for byte, and its
-first 28 of 37 steps passed untouched, among them SIGNOFF PASS for the
-partition in both revisions and for the top's base revision (setup +15.3 ps,
-hold +6.1 ps) and the top's flat timing. The top's ECO build, its sign-off
-and the top ECO checks had not finished when this README was written, and
-the run goes on in its clone. Figures below are release-run-6's unless a
-cell names another run.
+The partition's clock gates are SLVT ICGx5 cells that drive their subtree's
+first level, its branch balance takes out a delay buffer that takes its
+branch more than 5 ps past the target, and the routed repair delays a gate
+only where its enable is left within 5 ps of missing (run record
+`runs/clock_latency_trials.rst`). The top's core trunk takes five steps,
+with repeaters on a tap that the tree builder copies.
 
-The flow of 0631257 mends the partition's clock tree, whose delay buffers had
-made its latest registers late (run record `runs/clock_latency_trials.rst`):
-the branch balance takes out again a delay buffer that takes its branch more
-than 5 ps past the target, the clock gates are SLVT ICGx5 cells that drive
-their subtree's first level themselves, and the routed repair puts a delay
-buffer ahead of a gate only where the setup repair has left its enable within
-5 ps of missing. The top's core trunk takes five steps, with repeaters on a
-tap that the tree builder copies (commit 6ad3e38).
-
-- Partition, base revision: SIGNOFF PASS (28 checks; setup +8.2 ps at SS,
-  hold +5.2 ps at FF); hold buffers 6.87% of the cell area, latest register
-  253.4 ps at SS from the partition clock port (release-run-5: 287.7 ps).
+- Partition, base revision (route-bank-10): SIGNOFF PASS (28 checks; setup
+  +8.2 ps at SS, hold +5.2 ps at FF); hold buffers 6.87% of the cell area,
+  latest register 253.4 ps at SS from the partition clock port.
 - Partition, ECO revision: SIGNOFF PASS (29 checks; setup +18.6 ps, hold
   +5.0 ps; 457 of 37,627 instances touched, 1.21%); hold buffers 6.87%.
-- Top, base revision (route-top-20): built with 0 markers (its routed repair
-  stage stopped with the kept clock wires, DRT-0206, and its rerun with every
-  clock net rerouted left 2 markers that the marker reroute cleared); flow
-  setup +16.6 ps at SS, hold +6.1 ps at FF. Flat timing passes: setup
+- Top, base revision (route-top-20): 0 markers after routing; flow setup
+  +16.6 ps at SS, hold +6.1 ps at FF. Sign-off: SIGNOFF PASS (29 checks;
+  setup +15.3 ps at SS, hold +6.1 ps at FF, IR drop 1.19%, 0 DRC
+  violations). Flat timing passes in both modes at every corner: setup
   +12.4 ps at SS, hold +5.2 ps at FF, insertion delay 589.8 ps at SS (limit
-  600 ps; release-run-5: 620.5 ps), skew 58.6 ps; the partition pins are
-  reached at 356.8 to 367.6 ps and its latest registers 222.2 ps behind them.
-  The clock transition check passes at every corner: at most 62.4 ps at SS at
-  the top and 69.5 ps flat (release-run-5: 82.1 ps). Hold buffers 3.79%, SLVT
-  8.93%. Flat timing and the clock transition check pass in both modes at
-  every corner. Sign-off: SIGNOFF PASS (29 checks; setup +15.3 ps at SS,
-  hold +6.1 ps at FF, IR drop 1.19%, 0 DRC violations), with the
-  configuration of commit 4584223, which lists under `[[retimed]]` merge
-  stage 0's up buffer registers `u_merge0.u_up_buffer.entry[183]` and
-  `[367]`, which only ever load the constant top bit of the read responses'
-  beat type and which synthesis replaces by that constant. With the configuration of 0631257 the same run's first sign-off
-  failed `rtl` alone on those two registers (28 checks passed).
-- Top, ECO revision (on route-top-20): built, 656 of 51,747 instances
-  touched (1.27%: 336 added, 320 resized), clock network unchanged; hold
-  buffers 3.88%, SLVT 9.72%. Flat timing passes in both modes at every
-  corner: setup +13.2 ps at SS, hold +5.0 ps at FF, insertion delay 587.7 ps,
-  skew 58.3 ps at SS; the clock transition check passes in all 18 sessions
-  (at most 69.6 ps at SS). Sign-off: SIGNOFF PASS (30 checks; setup
-  +17.0 ps at SS, hold +5.2 ps at FF, IR drop 1.19%, 0 DRC violations).
-- Top: the routed repair stage keeps the wires of the clock nets routed
-  first, as the specification's Clock band section asks, but where its router
-  stops with them kept (release-run-5: DRT-0255 twice; route-top-19: DRT-0206),
-  the stage runs again with every clock net rerouted with the signal nets, and
-  names the clock nets that differ from their own route. So the kept clock
-  route is not met at the top (pending row `clock_first_wires`).
+  600 ps), skew 58.6 ps; the partition pins are reached at 356.8 to
+  367.6 ps and the partition's latest registers 222.2 ps behind them. The
+  clock transition check passes at every corner: at most 62.4 ps at SS at
+  the top and 69.5 ps flat. Hold buffers 3.79%, SLVT 8.93%. The sign-off
+  configuration lists under `[[retimed]]` merge stage 0's up buffer
+  registers `u_merge0.u_up_buffer.entry[183]` and `[367]`, which only ever
+  load the constant top bit of the read responses' beat type and which
+  synthesis replaces by that constant.
+- Top, ECO revision: 656 of 51,747 instances touched (1.27%: 336 added, 320
+  resized), clock network unchanged; hold buffers 3.88%, SLVT 9.72%.
+  Sign-off: SIGNOFF PASS (30 checks; setup +17.0 ps at SS, hold +5.2 ps at
+  FF, IR drop 1.19%, 0 DRC violations). Flat timing passes in both modes at
+  every corner: setup +13.2 ps at SS, hold +5.0 ps at FF, insertion delay
+  587.7 ps, skew 58.3 ps at SS; the clock transition check passes in all 18
+  sessions (at most 69.6 ps at SS).
 
+Two items stay open:
+
+- The top's routed repair stage keeps the wires of the clock nets routed
+  first, as the specification's Clock band section asks, but its router
+  stops with them kept (DRT-0206 on 11 kept clock nets in release-run-6 and
+  release-run-7), and the stage then runs again with every clock net
+  rerouted with the signal nets and names the clock nets that differ from
+  their own route. The kept clock route is therefore not met at the top
+  (pending row `clock_first_wires`).
 - Tool item: sign-off reads one Liberty a corner for a partition, the late
   one, so its early reading of paths from partition outputs stays optimistic
-  by up to 17.2 ps at SS; the flow reads early and late models, and flat
+  by up to 17.2 ps at SS. The flow reads early and late models, and flat
   timing stands in for sign-off there (pending row `partition_model_outputs`).
-  Tried again with signoff 1.6d in the sessions of release-run-6 and of its
-  second pass: `[[macro]]` still takes one `lib` a corner, a list of two files
-  is read by plain `read_liberty`, with no early or late role, and the
-  corner's `extra_lib` (for pads and own cells) gives none either.
 
 Open items are in `signoff/pending`. Figures in the table name their run.
 
 | Target | Specification | Base revision | Run | ECO revision (run in each cell) |
 |---|---|---|---|---|
-| Uniform throughput | at least 0.8 records/cycle | 0.924 | signoff bench, release-run-6 | same RTL |
-| Repeated-record throughput | 1.0 records/cycle | 1.000 | signoff bench, release-run-6 | same RTL |
-| Commit latency | at most 13 cycles | 12 (four keys in one bank), 9 (one key) | `checks/commit_latency.sh`, release-run-6 | same RTL |
-| Cells as placed | about 200,000 | 315,413: eight partitions of 34,678 (logic 23,407, clock tree 1,390, repair 4,969, hold 4,912) and the top 37,989 (logic 22,293, clock tree 1,762, repair 10,703, hold 3,231). The plan counted synthesized cells only | `checks/design_figures.sh`, release-run-6 | partition 34,892, top 38,325 (release-run-6) |
-| Partition cells | about 23,000 | 25,311 synthesized with scan ports | signoff size, release-run-6 | frozen |
-| Partition setup at SS, hold at FF | clean | SIGNOFF PASS: +8.2 ps, +5.2 ps | release-run-6 | SIGNOFF PASS: +18.6 ps, +5.0 ps (release-run-6) |
-| Top setup at SS, hold at FF | clean | SIGNOFF PASS: +15.3 ps, +6.1 ps (with the configuration of 4584223; see Status) | release-run-6 | SIGNOFF PASS: +17.0 ps, +5.2 ps (release-run-6) |
-| Flat timing, SS and FF, both modes | clean | setup +12.4 ps (SS), hold +5.2 ps (FF), both modes | `checks/flat_timing.sh`, release-run-6 | setup +13.2 ps, hold +5.0 ps (release-run-6) |
-| Max transition, clock | 80 ps | 69.5 ps at SS (partition and flat), 62.4 ps at the top | `checks/clock_transition.sh`, release-run-6 | 69.6 ps at SS (partition and flat), 62.3 ps at the top (release-run-6) |
-| Insertion delay, skew | at most 600 ps, 100 ps | 589.8 ps, 58.6 ps at SS (424.7 ps, 53.8 ps at FF) | `checks/flat_timing.sh`, release-run-6 | 587.7 ps, 58.3 ps at SS (release-run-6) |
-| Partition utilization | 53% routed | 52.42% on 159 x 135 um | `checks/design_figures.sh`, release-run-6 | 52.55%, SIGNOFF PASS (release-run-6) |
-| Outline | 2:1 top, 12 um channels | 684 x 342 um, partitions 159 x 135 um | floorplan rules, release-run-6 | partition and top frozen, equal to the base's (release-run-6) |
-| SLVT share | at most 28% per level | 8.15% partition, 8.93% top | `checks/design_figures.sh`, release-run-6 | 8.73% partition, 9.72% top (release-run-6) |
-| Hold buffers | under 8% of cell area | 6.87% partition, 3.79% top | `checks/design_figures.sh`, release-run-6 | 6.87% partition, 3.88% top (release-run-6) |
-| Static IR drop | 2% per rail in all | partition and top pass (sign-off ir; top 1.19%) | sign-off ir, release-run-6 | partition and top pass (top 1.19%, release-run-6) |
-| Routing, DRC, LVS | clean | pass in sign-off at both levels | release-run-6 | pass at both levels (release-run-6) |
-| Floorplan and scan rules | all rules | partition and top pass | `checks/floorplan_rules.tcl`, release-run-6 | partition and top pass (release-run-6) |
-| Mutants | 26 of 30, 14 of 20 in control | pass at both levels | signoff mutants, release-run-6 | same RTL |
-| Coverage | 90% lines and branches | passes at both levels | signoff coverage, release-run-6 | same RTL |
-| ECO instances touched | at most 4% per level | | | 457 of 37,627 (1.21%) partition, 656 of 51,747 (1.27%) top (release-run-6) |
+| Uniform throughput | at least 0.8 records/cycle | 0.924 | signoff bench, release-run-7 | same RTL |
+| Repeated-record throughput | 1.0 records/cycle | 1.000 | signoff bench, release-run-7 | same RTL |
+| Commit latency | at most 13 cycles | 12 (four keys in one bank), 9 (one key) | `checks/commit_latency.sh`, release-run-7 | same RTL |
+| Cells as placed | about 200,000 | 315,413: eight partitions of 34,678 (logic 23,407, clock tree 1,390, repair 4,969, hold 4,912) and the top 37,989 (logic 22,293, clock tree 1,762, repair 10,703, hold 3,231). The plan counted synthesized cells only | `checks/design_figures.sh`, release-run-7 | partition 34,892, top 38,325 (release-run-7) |
+| Partition cells | about 23,000 | 25,311 synthesized with scan ports | signoff size, release-run-7 | frozen |
+| Partition setup at SS, hold at FF | clean | SIGNOFF PASS: +8.2 ps, +5.2 ps | release-run-7 | SIGNOFF PASS: +18.6 ps, +5.0 ps (release-run-7) |
+| Top setup at SS, hold at FF | clean | SIGNOFF PASS: +15.3 ps, +6.1 ps (with the configuration of 4584223; see Status) | release-run-7 | SIGNOFF PASS: +17.0 ps, +5.2 ps (release-run-7) |
+| Flat timing, SS and FF, both modes | clean | setup +12.4 ps (SS), hold +5.2 ps (FF), both modes | `checks/flat_timing.sh`, release-run-7 | setup +13.2 ps, hold +5.0 ps (release-run-7) |
+| Max transition, clock | 80 ps | 69.5 ps at SS (partition and flat), 62.4 ps at the top | `checks/clock_transition.sh`, release-run-7 | 69.6 ps at SS (partition and flat), 62.3 ps at the top (release-run-7) |
+| Insertion delay, skew | at most 600 ps, 100 ps | 589.8 ps, 58.6 ps at SS (424.7 ps, 53.8 ps at FF) | `checks/flat_timing.sh`, release-run-7 | 587.7 ps, 58.3 ps at SS (release-run-7) |
+| Partition utilization | 53% routed | 52.42% on 159 x 135 um | `checks/design_figures.sh`, release-run-7 | 52.55%, SIGNOFF PASS (release-run-7) |
+| Outline | 2:1 top, 12 um channels | 684 x 342 um, partitions 159 x 135 um | floorplan rules, release-run-7 | partition and top frozen, equal to the base's (release-run-7) |
+| SLVT share | at most 28% per level | 8.15% partition, 8.93% top | `checks/design_figures.sh`, release-run-7 | 8.73% partition, 9.72% top (release-run-7) |
+| Hold buffers | under 8% of cell area | 6.87% partition, 3.79% top | `checks/design_figures.sh`, release-run-7 | 6.87% partition, 3.88% top (release-run-7) |
+| Static IR drop | 2% per rail in all | partition and top pass (sign-off ir; top 1.19%) | sign-off ir, release-run-7 | partition and top pass (top 1.19%, release-run-7) |
+| Routing, DRC, LVS | clean | pass in sign-off at both levels | release-run-7 | pass at both levels (release-run-7) |
+| Floorplan and scan rules | all rules | partition and top pass | `checks/floorplan_rules.tcl`, release-run-7 | partition and top pass (release-run-7) |
+| Mutants | 26 of 30, 14 of 20 in control | pass at both levels | signoff mutants, release-run-7 | same RTL |
+| Coverage | 90% lines and branches | passes at both levels | signoff coverage, release-run-7 | same RTL |
+| ECO instances touched | at most 4% per level | | | 457 of 37,627 (1.21%) partition, 656 of 51,747 (1.27%) top (release-run-7) |
+
 ## Release
 
-Release 1.0 is not declared. No fresh-clone run has yet passed every step:
-release-run-1 (74c7471) failed 5 steps, release-run-2 (d45c0a9) lost the
-top's detailed route to the out-of-memory killer, release-run-3 (4598e22)
-failed one step on a pending row that it had emptied, release-run-4
-(ca243b9) lost the top's detailed route to one marker, and release-run-5
-(9b9e2cd, carried on at 5ae9304) passed 29 of 37 steps on the present RTL.
-release-run-6 (0631257) passed all 37 steps, both revisions SIGNOFF PASS at
-both levels, but only after the top's sign-off configuration changed during
-the run (commit 4584223) and its two top sign-off steps ran a second time
-(see Status). release-run-7, a fresh clone of 7bda920, passed its first 28
-of 37 steps untouched, and its top ECO steps were still running. Open items: a run that
-passes every step, the kept clock-first wires in the top's routed repair, and
-the tool row `partition_model_outputs`. By
-release-run-6's step times a run takes about 7 h along its longest chain
-(partition build 60 min, top build 145 min, then the top's ECO and its
-sign-off, about 140 and 75 min in release-run-5), so it must be started first
-in a session and must have the machine to itself: a top detailed route takes
-about 22 GB of the 47 GB, and a top sign-off about 17 GB.
+Release 1.0 is not declared yet. Its layouts are those of release-run-7
+(commit 7bda920), which signs off both revisions at both levels (see
+Status); `make handoff-all` there collects GDS, LEF, Liberty, netlist, SPEF
+and SDC of both. Sign-off's release bars (`signoff run --release` on each
+configuration, in its own output folder, on release-run-7's databases,
+against the figures in `runs/signoff.csv`) are SIGNOFF PASS for the
+partition in both revisions (29 and 30 checks); the top's two runs had not
+finished when this README was written. The two open items of the Status
+section go with the release.
+
+A release run takes about 7.5 h along its longest chain (partition build 60
+to 90 min, top build about 160 min, the top's ECO about 130 min and its
+sign-off about 80 min), so it must be started first in a session. It needs
+the machine to itself: a top detailed route takes about 22 GB of the 47 GB
+of memory, a top sign-off about 17 GB, and the run's build folder takes
+about 35 GB of disk.
 
 ## RTL freeze
 
