@@ -169,3 +169,41 @@ Every figure above equals release-run-6's. The failures on the full disk say
 nothing of the design: each step failed where it wrote a file, and passed
 when it ran again on the same inputs. The disk held the build folders of
 earlier runs beside this one, and a top sign-off writes about 8 GB.
+
+Release bars
+------------
+
+After the make chain, ``signoff run --release`` ran on each configuration in
+the same clone, in its own output folder (``build/signoff-release/NAME``),
+on the run's databases. With ``--release`` a run applies the release bars,
+fails on any open item, and compares its figures with ``runs/signoff.csv``,
+which the run's own sign-off steps had just written. These runs change no
+file that a step reads. The top's base run first died on the full disk
+(after 1,924 s) and ran again from the start.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Configuration
+     - Verdict
+     - Time (s)
+     - Note
+   * - fae_bank
+     - SIGNOFF PASS
+     - 1,630
+     - 29 passed; record 16 of 16
+   * - fae_bank_eco
+     - SIGNOFF PASS
+     - 1,666
+     - 30 passed; record 16 of 16
+   * - fae_top
+     - SIGNOFF PASS
+     - 8,470
+     - 30 passed; record 17 of 17; at 4 jobs beside the chain's top ECO
+       sign-off
+   * - fae_top_eco
+     - SIGNOFF PASS
+     - 5,374
+     - 31 passed (frozen 4 of 4); record 17 of 17; at 8 jobs
+
+All four configurations pass the release bars on release-run-7's databases.

@@ -637,7 +637,7 @@ Area is cells and taps without SRAMs, in um2. Records are linked by name.
    * - release-run-7
      - both
      - 7bda920
-     - make signoff from a fresh clone, no file changed: all 37 steps pass, both revisions SIGNOFF PASS at both levels; every database equals release-run-6's byte for byte; resumed in its clone after the session's end and after a full disk had failed six top ECO steps, which passed on the same inputs
+     - make signoff from a fresh clone, no file changed: all 37 steps pass, both revisions SIGNOFF PASS at both levels; every database equals release-run-6's byte for byte; resumed in its clone after the session's end and after a full disk had failed six top ECO steps, which passed on the same inputs; signoff run --release on its databases: SIGNOFF PASS for all four configurations
      - +8.2 (partition), +18.6 (partition ECO), +15.3 (top), +17.0 (top ECO), +12.4 (top, flat), +13.2 (top ECO, flat)
      -
      - +5.2 (partition), +6.1 (top), +5.2 (top ECO), +5.2 (top, flat), +5.0 (top ECO, flat)

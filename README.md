@@ -104,15 +104,14 @@ Open items are in `signoff/pending`. Figures in the table name their run.
 
 ## Release
 
-Release 1.0 is not declared yet. Its layouts are those of release-run-7
-(commit 7bda920), which signs off both revisions at both levels (see
-Status); `make handoff-all` there collects GDS, LEF, Liberty, netlist, SPEF
-and SDC of both. Sign-off's release bars (`signoff run --release` on each
-configuration, in its own output folder, on release-run-7's databases,
-against the figures in `runs/signoff.csv`) are SIGNOFF PASS for the
-partition in both revisions (29 and 30 checks); the top's two runs had not
-finished when this README was written. The two open items of the Status
-section go with the release.
+Release 1.0 is declared on the layouts of release-run-7 (commit 7bda920),
+which signs off both revisions at both levels (see Status); `make
+handoff-all` there collects GDS, LEF, Liberty, netlist, SPEF and SDC of
+both. Sign-off's release bars (`signoff run --release` on each of the four
+configurations, in its own output folder, on release-run-7's databases,
+against the figures in `runs/signoff.csv`) are SIGNOFF PASS for all four:
+29 and 30 checks for the partition, base and ECO, and 30 and 31 for the top.
+The two open items of the Status section go with the release.
 
 A release run takes about 7.5 h along its longest chain (partition build 60
 to 90 min, top build about 160 min, the top's ECO about 130 min and its
